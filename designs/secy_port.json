@@ -9,6 +9,7 @@
   "rtl/port/secy_rule_match.sv",
   "rtl/port/secy_sc_lookup.sv",
   "rtl/port/secy_pn_client.sv",
+  "rtl/port/secy_load_register.sv",
   "rtl/port/secy_beat_fifo.sv",
   "rtl/port/secy_tag_builder.sv",
   "rtl/port/secy_out_stage.sv",

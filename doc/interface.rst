@@ -6,7 +6,8 @@ SecY Egress Block: Interface
 ==================
 
 The partition ``secy_port`` has the ports below. Every output comes straight
-from a flip-flop, ``in_ready`` through its AND with the synchronized reset.
+from a flip-flop, ``in_ready`` through its AND with the last flip-flop of the
+reset synchronizer.
 ``SCAN_CHAINS`` is a local parameter of the partition, 16 as built
 (Specification, section 6.1).
 

@@ -229,15 +229,22 @@ and the port would settle at one frame every two cycles.
 
 ``out_ready`` arrives with about a third of the cycle left. It enters only the
 last gate of each load enable. Every byte lane of the output register, every
-carry lane of the SecTAG builder and each of the three read clock gates of the
-beat FIFO keeps its own registered copy of the output register's empty flag,
-and the other terms of each enable come from registered state. The read
-pointer and its one-hot select are clock gated, because with a load-enable
-multiplexer synthesis buried the enable four to five gates deep. Every other
-unit that stalls on the output uses a registered copy of ``out_ready``. The
-placed setup WNS is -18.9 ps with ideal clocks (run port-place-02), against
--94 ps when ``out_ready`` reached the enables through a NOR2 and two buffer
-levels (run port-place-01).
+carry lane of the SecTAG builder and each read enable of the beat FIFO keeps
+its own registered copy of the output register's empty flag, and the other
+terms of each enable come from registered state. Every other unit that stalls
+on the output uses a registered copy of ``out_ready``. The placed setup WNS is
+-18.9 ps with ideal clocks (run port-place-02), against -94 ps when
+``out_ready`` reached the enables through a NOR2 and two buffer levels (run
+port-place-01).
+
+The FIFO's read pointer and the two halves of its one-hot select are
+load-enable registers on the ungated clock (``secy_load_register``). Each
+register bit is one AND-OR gate, selected by the read enable and by its
+inverse, which is built from separate empty flag copies. The module boundary
+keeps synthesis from merging that gate into the pointer increment, so
+``out_ready`` reaches every D input through two gates. Clock gates in this
+place failed setup after the clock tree (run port-cts-01), because the tree
+clocks a gate about 110 ps ahead of the registers that it serves.
 
 2.8 Configuration path
 ----------------------
@@ -546,9 +553,9 @@ band's registers and the ``clk`` pin of each partition, at the middle of the
 partition's north edge. Each partition has its own tree, and its insertion
 delay, as given by the partition's timing model, is balanced by the top's tree.
 ``pclk`` and ``tck`` reach only the band. The beat FIFO entries, the
-descriptor queue slots, the rule registers and the FIFO read pointer are clock
-gated (``secy_clock_gate``), so only the written registers are clocked. Every
-clock gate takes ``scan_en`` on its test enable.
+descriptor queue slots and the rule registers are clock gated
+(``secy_clock_gate``), so only the written registers are clocked. Every clock
+gate takes ``scan_en`` on its test enable.
 
 5.2 Clock-domain crossings
 --------------------------
@@ -604,8 +611,10 @@ reset ports act directly in scan.
 
 A reset of one domain leaves the other domains running. No port accepts a
 transfer while the logic behind it is in reset. ``in_ready`` is the AND of its
-flip-flop and the synchronized reset. The outcome of each reset alone, and of
-an access in the first cycle after it, is given in the Interface document,
+flip-flop and the second synchronizer flip-flop, taken before the
+``test_mode`` bypass, so no input of either level reaches an output without
+passing a register, in any mode. The outcome of each reset alone, and of an
+access in the first cycle after it, is given in the Interface document,
 section 12.
 
 5.4 Modes

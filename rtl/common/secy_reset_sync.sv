@@ -6,7 +6,8 @@ module secy_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_stage_n
 );
 
   logic stage1;
@@ -19,5 +20,8 @@ module secy_reset_sync (
   end
 
   assign rst_sync_n = test_mode ? rst_n : stage2;
+
+  // The last stage without the bypass, for gating that drives an output
+  assign rst_stage_n = stage2;
 
 endmodule

@@ -21,7 +21,11 @@ module secy_beat_fifo #(
   input  logic [SLOT_BITS-1:0] beat_slot,
 
   // read side
-  input  logic [2:0]           read_enable,
+  input  logic                 out_ready,
+  input  logic [2:0]           read_when_ready,
+  input  logic [2:0]           read_when_stalled,
+  input  logic [2:0]           hold_when_ready,
+  input  logic [2:0]           hold_when_stalled,
   output logic                 head_valid,
   output logic [511:0]         head_data,
   output logic                 head_sop,
@@ -109,39 +113,61 @@ module secy_beat_fifo #(
     end
   end
 
-  // read_enable carries out_ready, so it drives only clock-gate enables: one
-  // for the pointer and one for each half of its one-hot twin, which selects
-  // the head entry without a decoder. With a load-enable mux, synthesis merges
-  // the enable into the next-pointer logic and out_ready ends up several
-  // gates deep. read_enable is held high during reset, so the reset values
-  // load through the gates.
-  localparam int SELECT_LOW = DEPTH / 2;
+  // out_ready arrives late. It enters each read enable and its inverse in
+  // one gate, and they select between the next value and the held value in
+  // the registers' own AND-OR gate. The enable is high during reset, which
+  // loads the reset values. The one-hot twin of the pointer selects the head
+  // entry without a decoder.
+  localparam int SELECT_LOW  = DEPTH / 2;
+  localparam int SELECT_HIGH = DEPTH - SELECT_LOW;
 
-  logic [DEPTH-1:0]            read_select;
-  logic [SELECT_LOW-1:0]       select_low;
-  logic [DEPTH-SELECT_LOW-1:0] select_high;
-  logic [2:0]                  read_clk;
+  logic [2:0]             read_enable;
+  logic [2:0]             read_hold;
+  logic [DEPTH-1:0]       read_select;
+  logic [SELECT_LOW-1:0]  select_low;
+  logic [SELECT_HIGH-1:0] select_high;
+  logic [PTR_BITS:0]      read_pointer_next;
+  logic [SELECT_LOW-1:0]  select_low_next;
+  logic [SELECT_HIGH-1:0] select_high_next;
 
-  for (genvar k = 0; k < 3; k++) begin : g_read_gate
-    secy_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_enable[k]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk[k])
-    );
+  for (genvar k = 0; k < 3; k++) begin : g_read_enable
+    assign read_enable[k] = read_when_stalled[k] | (out_ready & read_when_ready[k]);
+    assign read_hold[k]   = ~(hold_when_stalled[k] | (out_ready & hold_when_ready[k]));
   end
 
-  always_ff @(posedge read_clk[0]) begin
-    read_pointer <= rst_sync_n ? next_pointer(read_pointer) : '0;
-  end
+  assign read_pointer_next = rst_sync_n ? next_pointer(read_pointer) : '0;
+  assign select_low_next   = rst_sync_n ? {select_low[SELECT_LOW-2:0], select_high[SELECT_HIGH-1]} : SELECT_LOW'(1);
+  assign select_high_next  = rst_sync_n ? {select_high[SELECT_HIGH-2:0], select_low[SELECT_LOW-1]} : '0;
 
-  always_ff @(posedge read_clk[1]) begin
-    select_low <= rst_sync_n ? {select_low[SELECT_LOW-2:0], select_high[DEPTH-SELECT_LOW-1]} : SELECT_LOW'(1);
-  end
+  secy_load_register #(
+    .WIDTH (PTR_BITS + 1)
+  ) u_read_pointer (
+    .clk   (clk),
+    .load  (read_enable[0]),
+    .hold  (read_hold[0]),
+    .next  (read_pointer_next),
+    .value (read_pointer)
+  );
 
-  always_ff @(posedge read_clk[2]) begin
-    select_high <= rst_sync_n ? {select_high[DEPTH-SELECT_LOW-2:0], select_low[SELECT_LOW-1]} : '0;
-  end
+  secy_load_register #(
+    .WIDTH (SELECT_LOW)
+  ) u_select_low (
+    .clk   (clk),
+    .load  (read_enable[1]),
+    .hold  (read_hold[1]),
+    .next  (select_low_next),
+    .value (select_low)
+  );
+
+  secy_load_register #(
+    .WIDTH (SELECT_HIGH)
+  ) u_select_high (
+    .clk   (clk),
+    .load  (read_enable[2]),
+    .hold  (read_hold[2]),
+    .next  (select_high_next),
+    .value (select_high)
+  );
 
   assign read_select = {select_high, select_low};
 

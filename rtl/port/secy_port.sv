@@ -73,12 +73,14 @@ module secy_port #(
   // ---------------------------------------------------------------------------
 
   logic rst_sync_n;
+  logic rst_stage_n;
 
   secy_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_sync_n),
+    .rst_stage_n (rst_stage_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -115,6 +117,7 @@ module secy_port #(
   ) u_port_in (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .rst_stage_n        (rst_stage_n),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_data            (in_data),
@@ -359,7 +362,10 @@ module secy_port #(
   // Beat buffer and admission
   // ---------------------------------------------------------------------------
 
-  logic [2:0]   fifo_read;
+  logic [2:0]   read_when_ready;
+  logic [2:0]   read_when_stalled;
+  logic [2:0]   hold_when_ready;
+  logic [2:0]   hold_when_stalled;
   logic         fifo_head_valid;
   logic [511:0] fifo_head_data;
   logic         fifo_head_sop;
@@ -383,7 +389,11 @@ module secy_port #(
     .beat_eop           (beat_eop),
     .beat_bytes         (beat_bytes),
     .beat_slot          (beat_slot),
-    .read_enable        (fifo_read),
+    .out_ready          (out_ready),
+    .read_when_ready    (read_when_ready),
+    .read_when_stalled  (read_when_stalled),
+    .hold_when_ready    (hold_when_ready),
+    .hold_when_stalled  (hold_when_stalled),
     .head_valid         (fifo_head_valid),
     .head_data          (fifo_head_data),
     .head_sop           (fifo_head_sop),
@@ -422,33 +432,36 @@ module secy_port #(
   secy_tag_builder #(
     .SLOT_BITS (SLOT_BITS)
   ) u_tag_builder (
-    .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
-    .scan_en         (scan_en),
-    .out_ready       (out_ready),
-    .head_valid      (fifo_head_valid),
-    .head_data       (fifo_head_data),
-    .head_sop        (fifo_head_sop),
-    .head_eop        (fifo_head_eop),
-    .head_bytes      (fifo_head_bytes),
-    .read_enable     (fifo_read),
-    .head_slot       (head_slot),
-    .release_pointer (release_pointer),
-    .head_ready      (head_ready),
-    .head_bypass     (head_bypass),
-    .head_exhausted  (head_exhausted),
-    .head_pn_low     (head_pn[31:0]),
-    .head_tci        (head_tci),
-    .head_length     (head_length),
-    .head_insert16   (head_insert16),
-    .head_sci_enable (head_sci_enable),
-    .head_sci        (head_sci),
-    .emit            (emit),
-    .emit_data       (emit_data),
-    .emit_sop        (emit_sop),
-    .emit_eop        (emit_eop),
-    .emit_bytes      (emit_bytes),
-    .emit_first      (emit_first)
+    .clk               (clk),
+    .rst_sync_n        (rst_sync_n),
+    .scan_en           (scan_en),
+    .out_ready         (out_ready),
+    .head_valid        (fifo_head_valid),
+    .head_data         (fifo_head_data),
+    .head_sop          (fifo_head_sop),
+    .head_eop          (fifo_head_eop),
+    .head_bytes        (fifo_head_bytes),
+    .read_when_ready   (read_when_ready),
+    .read_when_stalled (read_when_stalled),
+    .hold_when_ready   (hold_when_ready),
+    .hold_when_stalled (hold_when_stalled),
+    .head_slot         (head_slot),
+    .release_pointer   (release_pointer),
+    .head_ready        (head_ready),
+    .head_bypass       (head_bypass),
+    .head_exhausted    (head_exhausted),
+    .head_pn_low       (head_pn[31:0]),
+    .head_tci          (head_tci),
+    .head_length       (head_length),
+    .head_insert16     (head_insert16),
+    .head_sci_enable   (head_sci_enable),
+    .head_sci          (head_sci),
+    .emit              (emit),
+    .emit_data         (emit_data),
+    .emit_sop          (emit_sop),
+    .emit_eop          (emit_eop),
+    .emit_bytes        (emit_bytes),
+    .emit_first        (emit_first)
   );
 
   secy_out_stage u_out_stage (

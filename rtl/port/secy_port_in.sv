@@ -7,6 +7,7 @@ module secy_port_in #(
 ) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
+  input  logic                 rst_stage_n,
 
   // packet input
   input  logic                 in_valid,
@@ -57,8 +58,10 @@ module secy_port_in #(
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // No beat is taken while the core reset is applied, even if the flop is set
-  assign in_ready = ready_reg & rst_sync_n;
+  // No beat is taken while the core reset is applied, even if the flop is set.
+  // The gate uses the synchronizer's last stage, not the bypassed reset, to
+  // keep rst_n and test_mode off a combinational path to the output.
+  assign in_ready = ready_reg & rst_stage_n;
 
   // Outside a frame only a beat with in_sop is kept; others are dropped
   assign take     = in_valid & in_ready & (in_frame | in_sop);

@@ -18,7 +18,10 @@ module secy_tag_builder #(
   input  logic                 head_sop,
   input  logic                 head_eop,
   input  logic [6:0]           head_bytes,
-  output logic [2:0]           read_enable,
+  output logic [2:0]           read_when_ready,
+  output logic [2:0]           read_when_stalled,
+  output logic [2:0]           hold_when_ready,
+  output logic [2:0]           hold_when_stalled,
 
   // descriptor at the head slot
   output logic [SLOT_BITS-1:0] head_slot,
@@ -84,11 +87,12 @@ module secy_tag_builder #(
   localparam int FRAME_GROUP = CARRY_LANES + 1;
   localparam int READ_GROUP  = CARRY_LANES + 2;
   localparam int READ_COPIES = 3;
-  localparam int GROUPS      = CARRY_LANES + 2 + READ_COPIES;
+  localparam int HOLD_GROUP  = READ_GROUP + READ_COPIES;
+  localparam int GROUPS      = HOLD_GROUP + READ_COPIES;
 
-  logic [GROUPS-1:0]            output_empty;
-  logic [GROUPS-1:0]            empty_load;
-  (* keep *) logic [GROUPS-1:0] group_load;
+  logic [GROUPS-1:0]                 output_empty;
+  logic [GROUPS-1:0]                 empty_load;
+  (* keep *) logic [FRAME_GROUP:0]   group_load;
   (* keep *) logic [CARRY_LANES-1:0] group_hold;
 
   assign empty_load = {GROUPS{out_ready}} | output_empty | {GROUPS{~rst_sync_n}};
@@ -110,12 +114,16 @@ module secy_tag_builder #(
 
   assign group_load[FRAME_GROUP] = empty_load[FRAME_GROUP];
 
-  // The beat buffer's read pointer and the two halves of its one-hot copy
+  // Beat buffer read enables and their inverses, less out_ready, which the
+  // buffer adds in one gate each. Every such gate gets terms of its own, and
+  // the inverses have their own empty flag copies, so synthesis can neither
+  // share an AND with out_ready among the gates nor derive one from another.
   for (genvar k = 0; k < READ_COPIES; k++) begin : g_read_load
-    assign group_load[READ_GROUP + k] = empty_load[READ_GROUP + k] & (consume | ~rst_sync_n);
+    assign read_when_ready[k]   = consume | ~rst_sync_n;
+    assign read_when_stalled[k] = ~rst_sync_n | (consume & output_empty[READ_GROUP + k]);
+    assign hold_when_ready[k]   = consume | ~rst_sync_n;
+    assign hold_when_stalled[k] = ~rst_sync_n | (consume & output_empty[HOLD_GROUP + k]);
   end
-
-  assign read_enable = group_load[READ_GROUP +: READ_COPIES];
 
   // Frame state with a reset is clock gated, so out_ready reaches only the
   // gate's enable and the reset loads through it

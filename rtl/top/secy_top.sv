@@ -122,18 +122,21 @@ module secy_top (
   logic core_rst_n;
   logic apb_rst_n;
 
+  // No output of the top is gated by a reset, so the stage outputs stay open
   secy_reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_n),
+    .rst_stage_n ()
   );
 
   secy_reset_sync u_apb_reset (
-    .clk        (pclk),
-    .rst_n      (presetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (apb_rst_n)
+    .clk         (pclk),
+    .rst_n       (presetn),
+    .test_mode   (test_mode),
+    .rst_sync_n  (apb_rst_n),
+    .rst_stage_n ()
   );
 
   // --------------------------------------------------------------------------
