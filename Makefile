@@ -49,7 +49,7 @@ port-early: port-place
 # the partition a few picoseconds worse than the partition alone.
 PORT_LATE_FLOW = $(PORT_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
 
-.PHONY: port-cts port-grt port-route
+.PHONY: port-cts port-grt port-route port-final
 port-cts:
 	$(PORT_LATE_FLOW) cts
 
@@ -58,6 +58,9 @@ port-grt:
 
 port-route:
 	$(PORT_LATE_FLOW) route
+
+port-final:
+	$(PORT_LATE_FLOW) finish
 
 .PHONY: port-clean
 port-clean:
@@ -134,7 +137,7 @@ runs/secy_top_place.png: $(TOP_PLACED) $(TOP_VIEWS)/secy_port.lef
 CI_WORK      ?= build/ci
 CI_PORT_WORK := $(CI_WORK)/secy_port
 CI_TOP_WORK  := $(CI_WORK)/secy_top
-CI_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-port ci-function-top ci-flow
 ci:

@@ -776,8 +776,10 @@ added stage.
 The input register and rule logic sit at the west edge, the beat FIFO in the
 middle, and the SecTAG builder and output register at the east edge. The two
 SRAMs stand R0 at the north edge, the first a quarter of the way across and
-the second 12 um east of it, with their pins (all on the west side) facing the
-rule logic.
+the second 15.68 um east of it, with their pins (all on the west side) facing
+the rule logic. Each SRAM's west edge lies 0.24 um east of a pair of M5 power
+straps, so that the pair falls in the rows' halo beside the pins and drops no
+via stacks across their M4 escape routes.
 
 The frame ports take the west and east edges on M4 and M6, in bit order, so
 that each byte lane runs straight across. Both layers run horizontally in the

@@ -78,8 +78,27 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Setup and hold repair at both corners
-repair_timing_helper
+# Setup repair at both corners
+repair_timing_helper -setup
+
+# Buffer trees of the late inputs kept out of hold repair
+# An input that arrives late in the cycle (HOLD_KEEP_INPUTS) also feeds a
+# few registers through one or two gates. Hold repair would put its delay on
+# the shared buffer tree, which every setup path of that input crosses, so
+# the tree's nets are held fixed here and the delay goes on the short
+# branches instead. The nets stay fixed through the repair after global
+# routing, and grt_release.tcl frees them.
+source $::env(FLOW_COMMON)/input_trees.tcl
+if {[info exists ::env(HOLD_KEEP_INPUTS)]} {
+    set kept_nets [input_tree_nets $::env(HOLD_KEEP_INPUTS)]
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
+    puts "cts_repair.tcl: [llength $kept_nets] nets below $::env(HOLD_KEEP_INPUTS) kept out of hold repair"
+}
+
+# Hold repair at both corners
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

@@ -79,6 +79,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.62
 
+# m = (4 x 13,393 partition + 3,308 top flip-flops) / 64 chains = 888.8, so 889
+export SCAN_CHAIN_LENGTH     = 889
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
 
 # ============================================================================
@@ -94,3 +98,5 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_KEEP_INPUTS       = out_ready
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON)/grt_release.tcl

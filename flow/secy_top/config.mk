@@ -101,6 +101,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 
+# The TAP's tck domain stays off the chains. The placed partition's chain
+# description gives the length of its short segment.
+PORT_SCAN_CHAINS ?= $(PROJECT_ROOT)/build/secy_port/results/asap7/secy_port/base/scan_chains.txt
+export SCAN_CLOCKS           = clk pclk
+export SCAN_PARTITION_CHAINS = $(PORT_SCAN_CHAINS)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
 # Timing-driven global placement rebuffers every net and stops on the
 # scan_en tree of 3,351 flip-flops (RSZ-2008, wire step options empty).
 # Placement is wirelength- and routability-driven, and the resize step
@@ -108,3 +115,31 @@ export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 0
 
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The register files' clock pins come off before the tree and join the
+# nearest ungated leaf after it, as in the partition. The partitions stay on
+# the clock net as macro sinks, and the tree builder starts each one early by
+# the clock tree path of its timing view, so that the registers on both
+# sides of every partition boundary are clocked together.
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# ============================================================================
+# Final report and GDS
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# power grid analysis. The values are the extraction rules' sheet
+# resistances.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+
+# The partition's layout is merged into the top's GDS
+PORT_GDS ?= $(PROJECT_ROOT)/build/secy_port/results/asap7/secy_port/base/6_final.gds
+export ADDITIONAL_GDS = $(PORT_GDS)

@@ -128,7 +128,13 @@ puts "floorplan.tcl: PN band from [microns $band_low] to [microns $band_high] um
 # The eight banks share the band's width in equal slots, bank 0 at the west.
 # Each macro's pins face west, and its bank pipeline fills the slot's west
 # part, so the macro sits a quarter of the spare width from the slot's east
-# side.
+# side, moved to the nearest place whose west edge lies 0.24 um east of an
+# M5 strap pair of pdn.tcl (5.4 um pitch, 0.3 um offset). The pair then falls
+# in the rows' halo beside the pins, where it drops no via stacks across
+# their M4 escape routes; in the partition, a pair 1.6 um out stopped the
+# detailed router at four SRAM pins (DRT-0255).
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set strap_edge  [expr {round((0.3 + 0.24) * $dbu)}]
 set banks [instances_of fakeregfile_128x64]
 if {[llength $banks] != 8} {
     error "floorplan.tcl: expected eight fakeregfile_128x64, found [llength $banks]"
@@ -143,7 +149,10 @@ set bank_y [expr {[$core yMin] + ($bank_y - [$core yMin]) / $row_height * $row_h
 set index 0
 foreach inst $banks {
     set x [expr {[$core xMin] + ($index + 1) * $slot - $bank_width - ($slot - $bank_width) / 4}]
-    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set x [expr {[$core xMin] + $strap_edge + round(double($x - [$core xMin] - $strap_edge) / $strap_pitch) * $strap_pitch}]
+    if {($x - [$core xMin]) % $site_width} {
+        error "floorplan.tcl: bank edge [microns $x] um is off the site grid"
+    }
     $inst setOrient R0
     $inst setLocation $x $bank_y
     $inst setPlacementStatus FIRM

@@ -16,6 +16,8 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
     WORK_HOME=$(abspath $(TOP_WORK)) \
     PORT_VIEWS=$(abspath $(TOP_VIEWS)) \
+    PORT_GDS=$(abspath $(PORT_RESULT))/6_final.gds \
+    PORT_SCAN_CHAINS=$(abspath $(PORT_RESULT))/scan_chains.txt \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
     MAKE_TRACKS=$(TRACKS)
@@ -60,6 +62,22 @@ top-place: top-views
 top-early: top-place
 	signoff run signoff/secy_top.toml --early $(TOP_PLACED) --out $(TOP_WORK)/early \
 	    -D top=$(TOP_RESULT) -D views=$(TOP_VIEWS) -D port=$(PORT_RESULT)
+
+# Hold is repaired 10 ps past zero, as in the partition.
+TOP_LATE_FLOW = $(TOP_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-views
+	$(TOP_LATE_FLOW) cts
+
+top-grt: top-views
+	$(TOP_LATE_FLOW) grt
+
+top-route: top-views
+	$(TOP_LATE_FLOW) route
+
+top-final: top-views
+	$(TOP_LATE_FLOW) finish
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
