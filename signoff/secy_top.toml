@@ -175,6 +175,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at each partition join and at the pclk-to-clk change, transparent while the launching clock is low"
+
 # ============================================================================
 # Clock-domain crossings and asynchronous inputs
 # ============================================================================
