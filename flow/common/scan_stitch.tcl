@@ -40,6 +40,11 @@ proc scan_clock_root {net} {
 
 # Serpentine over bands, starting at the given corner. A band of eight rows
 # comes near the shortest scan wire at the flip-flop density of both levels.
+# Within a band, the flip-flops behind one clock gate follow each other,
+# from where the first of them lies. Each gate gets a subtree of its own,
+# whose arrival differs from its neighbours' by tens of picoseconds, and a
+# scan path between two subtrees then needs hold buffers: with plain
+# serpentine order, 3,872 beat FIFO scan inputs missed hold at FF.
 proc scan_serpentine {insts from_north from_east} {
     set row [lindex [[ord::get_db_block] getRows] 0]
     set band [expr {8 * [[$row getSite] getHeight]}]
@@ -54,15 +59,47 @@ proc scan_serpentine {insts from_north from_east} {
             set bottom $y
         }
     }
-    set keyed {}
+    set placed {}
+    set group_start [dict create]
     foreach inst $insts {
         lassign [$inst getLocation] x y
         set index [expr {($from_north ? $top - $y : $y - $bottom) / $band}]
         set westward [expr {($index % 2 == 0) == $from_east}]
-        lappend keyed [list $index [expr {$westward ? -$x : $x}] $inst]
+        set position [expr {$westward ? -$x : $x}]
+        set gate [scan_clock_gate $inst]
+        if {$gate ne ""} {
+            set group "$index $gate"
+            if {![dict exists $group_start $group] || $position < [dict get $group_start $group]} {
+                dict set group_start $group $position
+            }
+        }
+        lappend placed [list $index $position $gate $inst]
     }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    return [lmap item $keyed {lindex $item 2}]
+    set keyed {}
+    foreach item $placed {
+        lassign $item index position gate inst
+        set start [expr {$gate eq "" ? $position : [dict get $group_start "$index $gate"]}]
+        lappend keyed [list $index $start $gate $position $inst]
+    }
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 4}]
+}
+
+# Clock gate that drives a flip-flop's clock pin, or nothing
+proc scan_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
 }
 
 # Synchronizer first stages (secy_sync and secy_reset_sync) by name
