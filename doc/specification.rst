@@ -557,6 +557,17 @@ descriptor queue slots and the rule registers are clock gated
 (``secy_clock_gate``), so only the written registers are clocked. Every clock
 gate takes ``scan_en`` on its test enable.
 
+The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
+The SRAM clock pins are taken off the clock net before the tree is built and
+joined afterwards to the nearest ungated leaf, so that each SRAM is clocked
+with the registers around it rather than on an early macro tree. A lockup
+latch that follows a partition's scan segment is joined to the net at that
+partition's ``clk`` pin in the same way. The constraints are read again once
+the tree exists, because the port budgets count from the mean clock arrival,
+and only then are setup and hold repaired. Hold repair leaves the buffer tree
+of ``out_ready`` untouched and delays the few short branches instead, because
+every ``out_ready`` setup path crosses that tree.
+
 5.2 Clock-domain crossings
 --------------------------
 
@@ -660,49 +671,73 @@ listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 40 14 23 23
 
    * - Quantity
      - Planned
      - First synthesis
+     - Stitched (port-route-02)
    * - Flip-flops per partition, F
      - 10,000
      - 13,390 (run port-place-02)
-   * - Flip-flops of the top's own logic
+     - 13,393
+   * - Flip-flops of the top on chains
      - 4,000
      - 3,372 (run top-place-01)
-   * - All flip-flops
+     - 3,308 (``clk`` and ``pclk``)
+   * - All flip-flops on chains
      - 44,000
      - 56,932
+     - 56,880
    * - Mean chain length, m
      - 687.5
      - 889.6
+     - 888.8
    * - Allowed chain length (m within 5%)
      - 653 to 722
      - 846 to 934
+     - 845 to 933
    * - Whole chains per partition, floor(F / m)
      - 14
      - 15
+     - 15 of 889 (``SCAN_CHAIN_LENGTH``)
    * - Partition scan inputs and outputs, N
      - 15
      - 16 (``SCAN_CHAINS``)
+     - 16
    * - Partition segment, F - floor(F / m) m
      - 375
      - about 47
+     - 58
    * - Top flip-flops joined to each segment
      - 312 or 313
      - 843
+     - 827
    * - Chains through the partitions, 4 N
      - 60
      - 64
+     - 64
    * - Chains of top flip-flops alone
      - 4
+     - 0
      - 0
 
 Every top scan port therefore passes through a partition, and the top's
 flip-flops all sit on the four chains that carry the partitions' short
 segments. ``SCAN_CHAINS`` is a local parameter of the partition's RTL. The top
 never overrides a partition parameter.
+
+The chains are stitched after global placement, at both levels, by
+``flow/common/scan_stitch.tcl``. Flip-flops are taken in a serpentine over
+bands of eight rows, and within a band the flip-flops behind one clock gate
+follow each other, so that consecutive scan flip-flops share a clock subtree.
+The partition's short segment is ``scan_in[15]`` to ``scan_out[15]``. At the
+top, each mixed chain runs from the partition segment through a lockup latch
+into the top's flip-flops. The 124 ``pclk`` flip-flops lead one of these runs
+and a second latch stands at its change to ``clk``: five DLLx1 latches in
+all, named ``scan_lockup_*``. Every
+ASAP7 scan flip-flop has only an inverting output, so each chain inverts once
+per flip-flop.
 
 6.2 MBIST
 ---------
@@ -1121,13 +1156,27 @@ Check                      Coverage
 =========================  ==================================================================
 Murphi models              ``pn_protocol`` and ``pn_bank`` (section 3.6), outside CI, each
                            seeded fault's trace carried by a testbench run
-Scan chain script          64 chains, each within 5% of the mean, lockup latches at every
-                           crossing, a shift simulation through every chain
-Four-state simulation      No control output unknown after reset (Icarus)
-Flat timing                Both levels' final netlists and parasitics timed together
+Scan chain trace           64 chains, each within 5% of the mean, lockup latches on the
+                           launching clock at every crossing, no chain ending on a
+                           synchronizer's first stage (``make scan-chains``)
+Scan shift simulation      A distinct stream shifted through every chain of the final
+                           netlists (``make scan-shift``)
+Four-state simulation      No control output unknown after reset (Icarus, ``make xsim``,
+                           in CI on the synthesized netlists)
+Flat timing                Both levels' final netlists and parasitics timed together in
+                           every mode at SS and FF, with the clock arrival at the
+                           registers on both sides of each partition boundary
+                           (``make flat-sta``)
+Target script              Partition utilization, SLVT share at each level, top channel
+                           widths (``make check-targets``)
+IR split script            Each level's static drop scaled to 1.25 times the workload
+                           power, against its share and against 3% in sum
+                           (``make check-ir``)
 Floorplan check script     Placed utilization, keep-outs, pin sides and layers, macro
                            orientation, routing layers, in CI
 =========================  ==================================================================
 
 Everything else, from the testbench on netlists to static IR drop and DRC, is
-judged by the sign-off command at each level.
+judged by the sign-off command at each level. Each script has a self-test
+target (``-selftest``) that runs it on a damaged copy of its input and
+requires its failure.
