@@ -196,8 +196,11 @@ input_budget $at_pclk [expr {0.4 * $pclk_period}] [get_ports presetn]
 input_budget $at_tck [expr {0.4 * $tap_period}] [get_ports trst_n]
 
 # In shift and capture mode the resets reach the reset logic through the
-# test_mode bypass, and the tester changes them only at the shift rate.
-set test_reset [expr {$sdc_mode in {shift capture}}]
+# test_mode bypass, and the tester changes them only at the shift rate. The
+# flow, with test_mode free, sees those bypass paths too, and gets the same
+# bound: in functional mode a reset ends at its synchronizer's first stage,
+# which sign-off times with the core period.
+set test_reset [expr {$sdc_mode in {shift capture} || $free_test_pins}]
 
 # rst_n is asynchronous and enters two-stage synchronizers as data, in the top
 # and in each partition, so its paths are bounded to one core period.
