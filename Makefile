@@ -53,8 +53,12 @@ PORT_LATE_FLOW = $(PORT_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
 port-cts:
 	$(PORT_LATE_FLOW) cts
 
+# The repair after global routing is skipped: on run port-route-02 it worked
+# through 840 of 2,650 setup endpoints in 12 minutes (-82 ps to -48 ps).
+# Detailed routing gives better parasitics than global routing, and what is
+# left is repaired on the routed database.
 port-grt:
-	$(PORT_LATE_FLOW) grt
+	$(PORT_LATE_FLOW) SKIP_INCREMENTAL_REPAIR=1 grt
 
 port-route:
 	$(PORT_LATE_FLOW) route

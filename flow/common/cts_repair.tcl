@@ -94,8 +94,7 @@ repair_timing_helper -setup
 # few registers through one or two gates. Hold repair would put its delay on
 # the shared buffer tree, which every setup path of that input crosses, so
 # the tree's nets are held fixed here and the delay goes on the short
-# branches instead. The nets stay fixed through the repair after global
-# routing, and grt_release.tcl frees them.
+# branches instead. grt_release.tcl frees the nets before global routing.
 source $::env(FLOW_COMMON)/input_trees.tcl
 if {[info exists ::env(HOLD_KEEP_INPUTS)]} {
     set kept_nets [input_tree_nets $::env(HOLD_KEEP_INPUTS)]
