@@ -162,6 +162,13 @@ if {$free_test_pins} {
     # a scan_en transition is never timed at the core period there, and this
     # bound shapes only the flow's repair.
     set_max_delay -from [get_ports scan_en] $shift_period
+
+    # Implementation only: test_mode is static in every mode, and sign-off
+    # holds it by case analysis. Proof: all four sign-off modes set test_mode
+    # by case analysis, so no test_mode transition is timed there; free, it
+    # reached the pclk reset bypass as a clk-launched input (-182.6 ps after
+    # the top's clock tree).
+    set_false_path -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------

@@ -70,8 +70,10 @@ TOP_LATE_FLOW = $(TOP_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
 top-cts: top-views
 	$(TOP_LATE_FLOW) cts
 
+# As in the partition, the routed database is repaired instead of the
+# global route.
 top-grt: top-views
-	$(TOP_LATE_FLOW) grt
+	$(TOP_LATE_FLOW) SKIP_INCREMENTAL_REPAIR=1 grt
 
 top-route: top-views
 	$(TOP_LATE_FLOW) route
