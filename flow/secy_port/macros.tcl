@@ -29,6 +29,8 @@ if {[llength $rams] != 2} {
 # beside the pins. A pair 1.6 um out in the rows drops M2 to M5 via stacks
 # at every rail, across the pins' M4 escape, and the detailed router then
 # failed to reach four of the second SRAM's pins (DRT-0255).
+source $::env(FLOW_COMMON)/macro_tracks.tcl
+
 set strap_pitch [expr {int(5.4 * $dbu)}]
 set strap_edge  [expr {int((0.3 + 0.24) * $dbu)}]
 set channel     [expr {int(12.0 * $dbu)}]
@@ -42,6 +44,7 @@ foreach ram $rams {
     }
     set y [expr {[$core yMax] - [$master getHeight]}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set y [macro_track_y $master $y [$core yMin] $row_height -1]
 
     $ram setOrient R0
     $ram setLocation $x $y

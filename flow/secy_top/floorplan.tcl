@@ -145,6 +145,8 @@ set slot [expr {[$core dx] / 8}]
 
 set bank_y [expr {($band_low + $band_high - $bank_height) / 2}]
 set bank_y [expr {[$core yMin] + ($bank_y - [$core yMin]) / $row_height * $row_height}]
+source $::env(FLOW_COMMON)/macro_tracks.tcl
+set bank_y [macro_track_y [[lindex $banks 0] getMaster] $bank_y [$core yMin] $row_height 1]
 
 set index 0
 foreach inst $banks {
