@@ -135,11 +135,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Global routing
 # ============================================================================
 
-# After 30 rounds, four gcells at the foot of the middle PN banks stay one
-# horizontal track over (run top-route-01), which the detailed router takes
-# up.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
+# Less capacity is held back than on the platform's default (run
+# top-route-02).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_adjust.tcl
 
 # ============================================================================
 # Final report and GDS
