@@ -50,7 +50,12 @@ The open items are:
   sat behind power via stacks, and every SRAM pin sat 12 nm off its M4
   track. Both causes are fixed in the floorplan scripts; the route is being
   repeated.
-- The top's clock tree, routing and GDS, and the top's flat timing.
+- The top's detailed routing and GDS, and the top's flat timing. The top's
+  tree ended at -1.9 ps setup (SS) and +6.5 ps hold (FF) with placement
+  parasitics, on timing views of the partition's clock-tree database (run
+  top-route-02, in progress). Its first global route stopped with two
+  gcells one track over (run top-route-01); 14% of the capacity is now held
+  back instead of the platform's 25%, and the global route then converged.
 - The whole `signoff run` of each level, the scan shift simulation and the
   own target scripts on the final databases.
 - The partition is over its planned size (about 25,000 instances): 40,334
