@@ -24,6 +24,9 @@ export FREE_TEST_PINS = 1
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# The kit has no layout of its SRAM, which the GDS keeps as an empty cell
+export GDS_ALLOW_EMPTY = fake.*
+
 export NUM_CORES = 6
 
 # ============================================================================
