@@ -4,21 +4,33 @@ Run table
 
 Every run that reached a stage is listed below, newest last. Slack is at SS,
 with ideal clocks and estimated placement wires up to placement, and with the
-built tree and global-route parasitics in port-cts-01. DRC counts wait for
-detailed routing.
+built tree and global-route parasitics after it. DRC is the detailed
+router's count of violations.
 
-==============  =========  ===========  ==========  ==========  =====  ========  ===  ===========================
-Run             Level      Stage        WNS (ps)    TNS (ns)    Hold   Overflow  DRC  Area (um2, util.)
-==============  =========  ===========  ==========  ==========  =====  ========  ===  ===========================
-port-place-01   secy_port  placement    -94         -83.1       +9.6   n/a       n/a  8,251 cells+macros, 53.9%
-port-place-02   secy_port  placement    -18.9       -2.5        n/a    n/a       n/a  8,038, 53.0%
-port-place-03   secy_port  placement    +17.8       0           -1.7   n/a       n/a  core 15,305, 52.5%
-top-place-01    secy_top   placement    +28 (own)   0 (own)     n/a    n/a       n/a  die 80,924
-top-place-02    secy_top   placement    +34.3 (own) 0 (own)     +29.6  n/a       n/a  die 80,924
-port-cts-01     secy_port  global route -85.0       -17.6       +9.9   0         n/a  core 15,305
-==============  =========  ===========  ==========  ==========  =====  ========  ===  ===========================
+=============  =========  ============  ===========  ========  =========  ========  ======  =========================
+Run            Level      Stage         WNS (ps)     TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2, util.)
+=============  =========  ============  ===========  ========  =========  ========  ======  =========================
+port-place-01  secy_port  placement     -94          -83.1     +9.6       n/a       n/a     8,251 cells+macros, 53.9%
+port-place-02  secy_port  placement     -18.9        -2.5      n/a        n/a       n/a     8,038, 53.0%
+port-place-03  secy_port  placement     +17.8        0         -1.7       n/a       n/a     core 15,305, 52.5%
+top-place-01   secy_top   placement     +28 (own)    0 (own)   n/a        n/a       n/a     die 80,924
+top-place-02   secy_top   placement     +34.3 (own)  0 (own)   +29.6      n/a       n/a     die 80,924
+port-cts-01    secy_port  global route  -85.0        -17.6     +9.9       0         n/a     core 15,305
+port-route-01  secy_port  detail (1)    n/a          n/a       n/a        0         n/a     core 15,305
+port-route-02  secy_port  detail (1)    -82.4        -49.9     -23.0      0         n/a     8,269 cells, 58.7%
+top-route-01   secy_top   global (2)    -177.5       -3.3      +6.8       4 gcells  n/a     die 80,924
+port-route-03  secy_port  detail (3)    -235.7       -165.1    -26.1      0         27,396  8,264 cells, 58.7%
+top-route-02   secy_top   detail (3)    -186.4       -24.6     -137.3     0         11,461  die 80,924
+=============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
-Hold is the worst at SS for the top and at FF for port-place-03 (an SRAM
-``ce_in``, left to the repair after the clock tree). "Own" slack counts the
+(1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
+routing. (2) Stopped in global routing (GRT-0116); slack after the tree.
+(3) Slack at global routing, without its repair; DRC is the detailed
+router's violation count after its first iteration, and the route had not
+finished when the session ended.
+
+Hold is the worst at SS for the top-place runs and at FF for the others.
+The hold miss of port-place-03 is at an SRAM ``ce_in``, left to the repair
+after the clock tree. "Own" slack counts the
 top's own registers and the partition pins, not paths inside the partitions.
 Each run that decided something has a record of its own in this folder.
