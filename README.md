@@ -15,12 +15,14 @@ north edge, packet input on the west edge, cipher output on the east edge.*
 
 ## Status
 
-The design is **not signed off**. The first full pass is under way: the RTL
-changes that the first clock tree called for are in, scan chains are
-stitched at both levels, and the partition has been taken through its clock
-tree and global routing. Detailed routing, GDS, the partition's final views
-and the whole `signoff run` of each level are not finished. Figures below
-name the run and the commit they come from; run records are in `runs/`.
+The design is **not signed off**. The first full pass is under way and not
+finished. The RTL changes that the first clock tree called for are in, scan
+chains are stitched at both levels, and both levels have been taken through
+their clock trees and global routing. Detailed routing of both levels was
+still in its later iterations when the last session ended, so neither level
+has a routed database, a GDS, final views or a whole `signoff run` yet, and
+the RTL is not declared frozen. Figures below name the run and the commit
+they come from; run records are in `runs/`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -30,9 +32,12 @@ name the run and the commit they come from; run records are in `runs/`.
 | mutants caught | 26 of 30, and 14 of 20 in control | secy_top 28 of 30 and 20 of 20; secy_port 29 of 30 and 17 of 20 | `signoff run --only mutants`, both levels | 77af59e |
 | line and branch coverage | 90% each | secy_port 99.3% and 98.9%; secy_top 98.7% and 96.2% | `signoff run --only coverage` | d71e106 |
 | Murphi models of the PN store | no error, under 5 min each | no error; 52.5 M states in 74 to 88 s, 0.9 M states in 1 s; 8 seeded faults caught | `make model` | 0330683 |
-| partition size | about 25,000 instances | 40,334 placed, 43,672 after the tree (4,085 hold buffers) | port-route-02 | ea232b0 |
-| partition utilization | 54% | 53.2% placed, 56.8% after the tree | port-route-02 | ea232b0 |
-| partition setup and hold after the tree | no violation | -1.7 ps setup at SS, +6.7 ps hold at FF (placement parasitics) | port-route-02 | ea232b0 |
+| partition size | about 25,000 instances | 40,414 placed, 43,757 after the tree, 47,697 at global routing | port-route-03 | dfce880 |
+| partition utilization | 54% | 53.2% placed, 56.8% after the tree, 58.7% at global routing | port-route-03 | dfce880 |
+| partition setup and hold after the tree | no violation | -3.6 ps setup at SS, +9.8 ps hold at FF (placement parasitics) | port-route-03 | dfce880 |
+| partition timing at global routing | no violation | -235.7 ps setup at SS, -26.1 ps hold at FF (no repair) | port-route-03 | dfce880 |
+| top setup and hold after the tree | no violation | -1.9 ps setup at SS, +6.5 ps hold at FF (placement parasitics) | top-route-02 | b8bae03 |
+| detailed routing | no violation | first iteration: 27,396 violations (partition), 11,461 (top); not finished | port-route-03, top-route-02 | dfce880, b8bae03 |
 | scan: 64 chains within 5% | each within 5% of the mean | 64 chains, 60 of 889 and 4 of 885 flip-flops (0.42% from the mean), 5 lockup latches | `make scan-chains` on a stitched trial placement | a24c343 |
 | four-state simulation | no control output unknown after reset | XSIM PASS on the synthesized netlists | `make xsim` in CI | 109ba1f |
 | top die, channels | channels and margins at most 10 um | 189.216 x 427.68 um, 5.4 um channels, margins 2.1 to 6.0 um | top placement | 19a992e |
@@ -45,21 +50,26 @@ name the run and the commit they come from; run records are in `runs/`.
 No whole sign-off run has been made, so `signoff/pending` holds no rows yet.
 The open items are:
 
-- Detailed routing of the partition. Two attempts stopped at SRAM pins
-  (DRT-0255, runs port-route-01 and port-route-02): the second SRAM's pins
-  sat behind power via stacks, and every SRAM pin sat 12 nm off its M4
-  track. Both causes are fixed in the floorplan scripts; the route is being
-  repeated.
-- The top's detailed routing and GDS, and the top's flat timing. The top's
-  tree ended at -1.9 ps setup (SS) and +6.5 ps hold (FF) with placement
-  parasitics, on timing views of the partition's clock-tree database (run
-  top-route-02, in progress). Its first global route stopped with two
-  gcells one track over (run top-route-01); 14% of the capacity is now held
-  back instead of the platform's 25%, and the global route then converged.
-- The whole `signoff run` of each level, the scan shift simulation and the
-  own target scripts on the final databases.
-- The partition is over its planned size (about 25,000 instances): 40,334
-  placed and 4,085 hold buffers after the tree.
+- Detailed routing of both levels. The partition's first iteration took 76
+  minutes and left 27,396 violations at 58.7% utilization with 3,939 hold
+  buffers; the global route's wires on the beat FIFO's head multiplexer put
+  setup at -235.7 ps at SS. The next run has to cut hold buffers (scan paths
+  between clock subtrees, the packet input register clocked late), the
+  read-select fan-out and the partition's size (47,697 instances against a
+  plan of about 25,000) before it routes again. Two earlier attempts stopped
+  at SRAM pins (DRT-0255, runs port-route-01 and port-route-02): the second
+  SRAM's pins sat behind power via stacks, and every SRAM pin sat 12 nm off
+  its M4 track. Both causes are fixed in the floorplan scripts, and the
+  third attempt reached every pin.
+- After routing: GDS, the partition's final views (one session a corner),
+  the top's GDS with the partition merged, the whole `signoff run` of each
+  level, flat timing (`make flat-sta`), the scan trace and shift simulation
+  on the final netlists, the own target and IR scripts, and RTL freeze with
+  both outlines.
+- The top was placed and its tree built on views of the partition's
+  clock-tree database (run port-route-02); the top's global route converged
+  only with 14% of the capacity held back instead of the platform's 25%
+  (run top-route-01).
 - Mutant survivors that no port-level test reaches: a memory-test fail bit
   cleared by reset (only a faulty SRAM would show it), `bist_idle` (the
   MBIST drain outlasts every lookup, two mutants), and an SRAM chip enable
