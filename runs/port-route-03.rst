@@ -65,10 +65,13 @@ middle; the first iteration's count and time say that the routing is
 congested, and the global route's long wires on the head multiplexer say
 where. What follows from it, for the next run:
 
-* fewer hold buffers: they serve scan paths between clock subtrees and the
-  packet input register, which sits at the west edge and was clocked about
-  50 ps after the mean arrival in run port-route-02 (how the 1,731
-  endpoints of this run divide was not counted);
+* fewer hold buffers. The clock-tree database holds 3,748 cells named
+  ``hold*``; 1,554 of them drive another hold buffer, and the last of each
+  string end at 950 scan inputs and 614 data inputs (629 more drive other
+  buffers). By the module of their loads: the packet input register
+  (``u_port_in``, 564, at the west edge and clocked about 50 ps after the
+  mean arrival in run port-route-02), the beat FIFO (335), the PN client
+  (304) and the rule registers (185);
 * the beat FIFO's select fan-out (26 and 24 loads on the read select
   inverters) and the head multiplexer's placement against the SecTAG
   builder;
