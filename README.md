@@ -32,6 +32,7 @@ they come from; run records are in `runs/`.
 | mutants caught | 26 of 30, and 14 of 20 in control | secy_top 28 of 30 and 20 of 20; secy_port 29 of 30 and 17 of 20 | `signoff run --only mutants`, both levels | 77af59e |
 | line and branch coverage | 90% each | secy_port 99.3% and 98.9%; secy_top 98.7% and 96.2% | `signoff run --only coverage` | d71e106 |
 | Murphi models of the PN store | no error, under 5 min each | no error; 52.5 M states in 74 to 88 s, 0.9 M states in 1 s; 8 seeded faults caught | `make model` | 0330683 |
+| synthesized size | at most 1.5 times the planned cells (50,000 partition, 32,000 top) | 36,679 partition, 17,443 top (own cells) | `signoff run --only size`, both levels (PASS) | 0360744 |
 | partition size | about 25,000 instances | 40,414 placed, 43,757 after the tree, 47,697 at global routing | port-route-03 | dfce880 |
 | partition utilization | 54% | 53.2% placed, 56.8% after the tree, 58.7% at global routing | port-route-03 | dfce880 |
 | partition setup and hold after the tree | no violation | -3.6 ps setup at SS, +9.8 ps hold at FF (placement parasitics) | port-route-03 | dfce880 |
