@@ -26,8 +26,9 @@ top-route-02   secy_top   detail (3)    -186.4       -24.6     -137.3     0     
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
 routing. (2) Stopped in global routing (GRT-0116); slack after the tree.
 (3) Slack at global routing, without its repair; DRC is the detailed
-router's violation count after its first iteration, and the route had not
-finished when the session ended.
+router's violation count after its first iteration. The partition's route
+was stopped in its second iteration, and the top's had not finished when
+the session ended.
 
 Hold is the worst at SS for the top-place runs and at FF for the others.
 The hold miss of port-place-03 is at an SRAM ``ce_in``, left to the repair

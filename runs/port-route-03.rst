@@ -52,9 +52,10 @@ with 27,396 violations:
    [INFO DRT-0199]   Number of violations = 27396.
    [INFO DRT-0267] cpu time = 07:40:40, elapsed time = 01:16:10, memory = 17574.38 (MB), peak = 19226.45 (MB)
 
-The route was still in its later iterations when the session's time ran
-out, so the partition has no routed database, GDS or final views from this
-run.
+The second iteration had reached 10% after 15 minutes, with no fall in the
+count, and was stopped to leave the machine to the top's route and to CI,
+because it could not end within the session. The partition therefore has no
+routed database, GDS or final views from this run.
 
 4. Diagnosis
 ============
