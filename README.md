@@ -18,10 +18,12 @@ north edge, packet input on the west edge, cipher output on the east edge.*
 The design is **not signed off**. The first full pass is under way and not
 finished. The RTL changes that the first clock tree called for are in, scan
 chains are stitched at both levels, and both levels have been taken through
-their clock trees and global routing. Detailed routing of both levels was
-still in its later iterations when the last session ended, so neither level
-has a routed database, a GDS, final views or a whole `signoff run` yet, and
-the RTL is not declared frozen. Figures below name the run and the commit
+their clock trees and global routing. Detailed routing has not ended on
+either level: the partition's was stopped in its second iteration with
+27,396 violations left after the first, and the top's was in its later
+iterations when the last session ended. Neither level has a routed
+database, a GDS, final views or a whole `signoff run` yet, and the RTL is
+not declared frozen. Figures below name the run and the commit
 they come from; run records are in `runs/`.
 
 | target | specification | measured | run | commit |
