@@ -41,8 +41,9 @@ they come from; run records are in `runs/`.
 | partition timing at global routing | no violation | -235.7 ps setup at SS, -26.1 ps hold at FF (no repair) | port-route-03 | dfce880 |
 | top setup and hold after the tree | no violation | -1.9 ps setup at SS, +6.5 ps hold at FF (placement parasitics) | top-route-02 | b8bae03 |
 | detailed routing | no violation | first iteration: 27,396 violations (partition), 11,461 (top); not finished | port-route-03, top-route-02 | dfce880, b8bae03 |
-| scan: 64 chains within 5% | each within 5% of the mean | 64 chains, 60 of 889 and 4 of 885 flip-flops (0.42% from the mean), 5 lockup latches | `make scan-chains` on a stitched trial placement | a24c343 |
-| four-state simulation | no control output unknown after reset | XSIM PASS on the synthesized netlists | `make xsim` in CI | 109ba1f |
+| scan: 64 chains within 5% | each within 5% of the mean | 64 chains, 60 of 889 and 4 of 885 flip-flops (0.42% from the mean), 5 lockup latches, every clk and pclk flip-flop on a chain; SCAN CHAINS PASS | `make scan-chains` on the netlists after the tree and global routing (port-route-03, top-route-02; 225,463 cells) | 0b9375c |
+| scan shift through every chain | all 64 chains shift | SCAN PASS: 64 chains, 1,145 shift cycles, each chain's length and inversion as traced | `make scan-shift`, same netlists | 0b9375c |
+| four-state simulation | no control output unknown after reset | XSIM PASS on the synthesized netlists (in CI) and on the netlists after the tree and global routing | `make xsim` | 0b9375c |
 | top die, channels | channels and margins at most 10 um | 189.216 x 427.68 um, 5.4 um channels, margins 2.1 to 6.0 um | top placement | 19a992e |
 | SLVT share | at most 32% | 12.9% partition after the tree, 16.0% top placed | `make check-targets` on trial databases | 8e6aa60 |
 | setup and hold, four modes, SS and FF | no violation | not measured on a routed database | | |
