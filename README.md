@@ -36,7 +36,7 @@ they come from; run records are in `runs/`.
 | Murphi models of the PN store | no error, under 5 min each | no error; 52.5 M states in 74 to 88 s, 0.9 M states in 1 s; 8 seeded faults caught | `make model` | 0330683 |
 | synthesized size | at most 1.5 times the planned cells (50,000 partition, 32,000 top) | 36,679 partition, 17,443 top (own cells) | `signoff run --only size`, both levels (PASS) | 0360744 |
 | partition size | about 25,000 instances | 40,414 placed, 43,757 after the tree, 47,697 at global routing | port-route-03 | dfce880 |
-| partition utilization | 54% | 53.2% placed, 56.8% after the tree, 58.7% at global routing | port-route-03 | dfce880 |
+| partition utilization | 54% (within the two-stage reserve, 2.48 points) | 53.2% placed, 56.8% after the tree, 58.71% at global routing: FAIL | port-route-03; `make check-targets` | dfce880, 68cbb79 |
 | partition setup and hold after the tree | no violation | -3.6 ps setup at SS, +9.8 ps hold at FF (placement parasitics) | port-route-03 | dfce880 |
 | partition timing at global routing | no violation | -235.7 ps setup at SS, -26.1 ps hold at FF (no repair) | port-route-03 | dfce880 |
 | top setup and hold after the tree | no violation | -1.9 ps setup at SS, +6.5 ps hold at FF (placement parasitics) | top-route-02 | b8bae03 |
@@ -44,8 +44,8 @@ they come from; run records are in `runs/`.
 | scan: 64 chains within 5% | each within 5% of the mean | 64 chains, 60 of 889 and 4 of 885 flip-flops (0.42% from the mean), 5 lockup latches, every clk and pclk flip-flop on a chain; SCAN CHAINS PASS | `make scan-chains` on the netlists after the tree and global routing (port-route-03, top-route-02; 225,463 cells) | 0b9375c |
 | scan shift through every chain | all 64 chains shift | SCAN PASS: 64 chains, 1,145 shift cycles, each chain's length and inversion as traced | `make scan-shift`, same netlists | 0b9375c |
 | four-state simulation | no control output unknown after reset | XSIM PASS on the synthesized netlists (in CI) and on the netlists after the tree and global routing | `make xsim` | 0b9375c |
-| top die, channels | channels and margins at most 10 um | 189.216 x 427.68 um, 5.4 um channels, margins 2.1 to 6.0 um | top placement | 19a992e |
-| SLVT share | at most 32% | 12.9% partition after the tree, 16.0% top placed | `make check-targets` on trial databases | 8e6aa60 |
+| top die, channels | channels and margins at most 10 um | 189.216 x 427.68 um, 5.4 um channels, margins 2.112 to 6.048 um | `make check-targets`, same databases | 68cbb79 |
+| SLVT share | at most 32% | 13.1% partition, 16.0% top (cells without fill, decap and taps) | `make check-targets` on the global-routed databases (port-route-03, top-route-02) | 68cbb79 |
 | setup and hold, four modes, SS and FF | no violation | not measured on a routed database | | |
 | static IR drop | 0.4% partition, 2.0% top | not measured | | |
 | MBIST on the final netlists | all 16 SRAMs pass | passes on RTL (`test=tap_mbist`); netlists not simulated | bench | 77af59e |
