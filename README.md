@@ -99,7 +99,8 @@ both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
 self-test. From a clean clone at commit 109ba1f, with an empty HOME, it
-passed in 23 minutes on 15 cores.
+passed in 23 minutes on 15 cores; at commit b8bae03 it passed again, in 98
+minutes while two detailed routes shared the machine.
 
 ## Make targets
 
