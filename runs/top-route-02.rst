@@ -27,5 +27,16 @@ Global routing         -186.4      -137.3      34,679
 
 The tree stage inserted 2,470 hold buffers. Global routing converged in 449 s
 with no overflow, 382,848 um of wire and 21% of the capacity used. The
-first iteration of detailed routing ended with 11,461 violations; the route
-was in its later iterations when the session's time ran out.
+detailed router's violation count fell slowly after its first iteration:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          11,461
+1          2,939
+2          2,664
+=========  ==========
+
+The route was in its fourth iteration when the session's time ran out, so
+the top has no routed database from this run. Its GDS would in any case
+wait for the partition's.
