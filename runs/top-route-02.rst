@@ -35,8 +35,12 @@ Iteration  Violations
 0          11,461
 1          2,939
 2          2,664
+3          368
+4          159
+5          149
 =========  ==========
 
-The route was in its fourth iteration when the session's time ran out, so
-the top has no routed database from this run. Its GDS would in any case
-wait for the partition's.
+The first iteration took the longest; from the fourth on, each took a few
+minutes. The route was in its seventh iteration when the session's time ran
+out, so the top has no routed database from this run. Its GDS would in any
+case wait for the partition's.

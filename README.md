@@ -20,8 +20,9 @@ finished. The RTL changes that the first clock tree called for are in, scan
 chains are stitched at both levels, and both levels have been taken through
 their clock trees and global routing. Detailed routing has not ended on
 either level: the partition's was stopped in its second iteration with
-27,396 violations left after the first, and the top's was in its later
-iterations when the last session ended. Neither level has a routed
+27,396 violations left after the first, and the top's had come down from
+11,461 violations after its first iteration to 149 after its sixth when the
+last session ended. Neither level has a routed
 database, a GDS, final views or a whole `signoff run` yet, and the RTL is
 not declared frozen. Figures below name the run and the commit
 they come from; run records are in `runs/`.
