@@ -20,15 +20,16 @@ port-route-01  secy_port  detail (1)    n/a          n/a       n/a        0     
 port-route-02  secy_port  detail (1)    -82.4        -49.9     -23.0      0         n/a     8,269 cells, 58.7%
 top-route-01   secy_top   global (2)    -177.5       -3.3      +6.8       4 gcells  n/a     die 80,924
 port-route-03  secy_port  detail (3)    -235.7       -165.1    -26.1      0         27,396  8,264 cells, 58.7%
-top-route-02   secy_top   detail (3)    -186.4       -24.6     -137.3     0         11,461  die 80,924
+top-route-02   secy_top   detail (4)    -186.4       -24.6     -137.3     0         0       die 80,924
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
 routing. (2) Stopped in global routing (GRT-0116); slack after the tree.
 (3) Slack at global routing, without its repair; DRC is the detailed
 router's violation count after its first iteration. The partition's route
-was stopped in its second iteration, and the top's had not finished when
-the session ended.
+was stopped in its second iteration. (4) Slack at global routing, without
+its repair; the detailed route ended with no violation (11,461 after its
+first iteration).
 
 Hold is the worst at SS for the top-place runs and at FF for the others.
 The hold miss of port-place-03 is at an SRAM ``ce_in``, left to the repair

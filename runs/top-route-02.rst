@@ -26,8 +26,14 @@ Global routing         -186.4      -137.3      34,679
 =====================  ==========  ==========  =========
 
 The tree stage inserted 2,470 hold buffers. Global routing converged in 449 s
-with no overflow, 382,848 um of wire and 21% of the capacity used. The
-detailed router's violation count fell slowly after its first iteration:
+with no overflow, 382,848 um of wire and 21% of the capacity used.
+
+3. Detailed routing
+===================
+
+Detailed routing ended with no violation after 2 h 18 min (9 h 46 min of
+CPU), most of it in the first iteration, while the partition's route shared
+the machine. The router's count after each iteration:
 
 =========  ==========
 Iteration  Violations
@@ -37,10 +43,17 @@ Iteration  Violations
 2          2,664
 3          368
 4          159
-5          149
+5 to 9     149 to 142
+10         30
+last two   24, then 0
 =========  ==========
 
-The first iteration took the longest; from the fourth on, each took a few
-minutes. The route was in its seventh iteration when the session's time ran
-out, so the top has no routed database from this run. Its GDS would in any
-case wait for the partition's.
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:45:45, elapsed time = 02:17:50, memory = 9946.25 (MB), peak = 11962.50 (MB)
+
+The routed database (``5_route.odb``) is the top's first. Fill, the final
+report, extraction and the GDS were not run: the GDS merges the partition's,
+which does not exist yet, and the top's timing after routing was not read.
+The layout picture ``secy_top_route.png`` is drawn from this database.

@@ -13,18 +13,20 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 *secy_port after placement (run port-place-02): the two SC-table SRAMs at the
 north edge, packet input on the west edge, cipher output on the east edge.*
 
+The top after detailed routing (run top-route-02), with the four partitions
+as abstracts and the PN band across the middle: `runs/secy_top_route.png`.
+
 ## Status
 
 The design is **not signed off**. The first full pass is under way and not
 finished. The RTL changes that the first clock tree called for are in, scan
 chains are stitched at both levels, and both levels have been taken through
-their clock trees and global routing. Detailed routing has not ended on
-either level: the partition's was stopped in its second iteration with
-27,396 violations left after the first, and the top's had come down from
-11,461 violations after its first iteration to 149 after its sixth when the
-last session ended. Neither level has a routed
-database, a GDS, final views or a whole `signoff run` yet, and the RTL is
-not declared frozen. Figures below name the run and the commit
+their clock trees and global routing. The top's detailed route ended with no violation (run top-route-02), so
+the top has its first routed database. The partition's was stopped in its
+second iteration, with 27,396 violations left after the first. The
+partition therefore has no routed database, neither level has a GDS or final
+views, no whole `signoff run` has been made, and the RTL is not declared
+frozen. Figures below name the run and the commit
 they come from; run records are in `runs/`.
 
 | target | specification | measured | run | commit |
@@ -41,7 +43,7 @@ they come from; run records are in `runs/`.
 | partition setup and hold after the tree | no violation | -3.6 ps setup at SS, +9.8 ps hold at FF (placement parasitics) | port-route-03 | dfce880 |
 | partition timing at global routing | no violation | -235.7 ps setup at SS, -26.1 ps hold at FF (no repair) | port-route-03 | dfce880 |
 | top setup and hold after the tree | no violation | -1.9 ps setup at SS, +6.5 ps hold at FF (placement parasitics) | top-route-02 | b8bae03 |
-| detailed routing | no violation | first iteration: 27,396 violations (partition), 11,461 (top); not finished | port-route-03, top-route-02 | dfce880, b8bae03 |
+| detailed routing | no violation | partition: 27,396 violations after the first iteration, stopped; top: 0 after 13 iterations (2 h 18 min) | port-route-03, top-route-02 | dfce880, b8bae03 |
 | scan: 64 chains within 5% | each within 5% of the mean | 64 chains, 60 of 889 and 4 of 885 flip-flops (0.42% from the mean), 5 lockup latches, every clk and pclk flip-flop on a chain; SCAN CHAINS PASS | `make scan-chains` on the netlists after the tree and global routing (port-route-03, top-route-02; 225,463 cells) | 0b9375c |
 | scan shift through every chain | all 64 chains shift | SCAN PASS: 64 chains, 1,145 shift cycles, each chain's length and inversion as traced | `make scan-shift`, same netlists | 0b9375c |
 | four-state simulation | no control output unknown after reset | XSIM PASS on the synthesized netlists (in CI) and on the netlists after the tree and global routing | `make xsim` | 0b9375c |
@@ -55,7 +57,7 @@ they come from; run records are in `runs/`.
 No whole sign-off run has been made, so `signoff/pending` holds no rows yet.
 The open items are:
 
-- Detailed routing of both levels. The partition's first iteration took 76
+- Detailed routing of the partition. Its first iteration took 76
   minutes and left 27,396 violations at 58.7% utilization with 3,939 hold
   buffers; the global route's wires on the beat FIFO's head multiplexer put
   setup at -235.7 ps at SS. The next run has to cut hold buffers (scan paths
@@ -71,8 +73,9 @@ The open items are:
   level, flat timing (`make flat-sta`), the scan trace and shift simulation
   on the final netlists, the own target and IR scripts, and RTL freeze with
   both outlines.
-- The top was placed and its tree built on views of the partition's
-  clock-tree database (run port-route-02); the top's global route converged
+- The top was placed, its tree built and its route made on views of the
+  partition's clock-tree database (run port-route-02), so it must be timed
+  again on the routed partition's views; the top's global route converged
   only with 14% of the capacity held back instead of the platform's 25%
   (run top-route-01).
 - Mutant survivors that no port-level test reaches: a memory-test fail bit
