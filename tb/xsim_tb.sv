@@ -223,7 +223,6 @@ module xsim_tb;
   // --------------------------------------------------------------------------
 
   int unknown_count = 0;
-  int idle_sideband_count = 0;
 
   task automatic judge(input string name, input logic value);
     if ($isunknown(value)) begin
@@ -234,19 +233,15 @@ module xsim_tb;
     end
   endtask
 
-  // out_sop and out_eop are sideband of the output beat, so they are judged
-  // while out_valid is high, and only counted while it is low.
+  // out_sop and out_eop are reset, so they are judged in every cycle,
+  // whatever out_valid is.
   always @(negedge clk) begin
     if ($realtime > CLK_CHECK) begin
       for (int port = 0; port < 4; port++) begin
         judge($sformatf("p%0d_in_ready", port), in_ready[port]);
         judge($sformatf("p%0d_out_valid", port), out_valid[port]);
-        if (out_valid[port] === 1'b1) begin
-          judge($sformatf("p%0d_out_sop", port), out_sop[port]);
-          judge($sformatf("p%0d_out_eop", port), out_eop[port]);
-        end else if ($isunknown({out_sop[port], out_eop[port]})) begin
-          idle_sideband_count++;
-        end
+        judge($sformatf("p%0d_out_sop", port), out_sop[port]);
+        judge($sformatf("p%0d_out_eop", port), out_eop[port]);
       end
     end
   end
@@ -279,7 +274,6 @@ module xsim_tb;
     for (int port = 0; port < 4; port++) begin
       $display("port %0d: %0d frames out", port, frames_out[port]);
     end
-    $display("out_sop or out_eop unknown while out_valid is low: %0d samples", idle_sideband_count);
     if (unknown_count == 0) begin
       $display("XSIM PASS: control outputs known from reset release plus synchronizer latency to %0.0f ns",
                END_TIME);

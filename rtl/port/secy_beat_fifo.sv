@@ -76,27 +76,42 @@ module secy_beat_fifo #(
 
   assign write_word = {beat_sop, beat_eop, beat_bytes, beat_data};
 
-  // Each entry is clocked only when it is written
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_entry;
-    logic entry_clk;
+  // The word is kept in slices: eight data slices of eight byte lanes and one
+  // sideband slice (sop, eop, byte count). Each entry of each slice has its
+  // own clock gate beside its flip-flops, and each slice has its own copy of
+  // the one-hot read select (below), so that no gate or select drives the
+  // whole width of the partition.
+  localparam int DATA_SLICES = 8;
+  localparam int SLICE_BITS  = 512 / DATA_SLICES;
+  localparam int SLICES      = DATA_SLICES + 1;
 
-    assign write_entry = beat_valid & (write_pointer[PTR_BITS-1:0] == PTR_BITS'(i));
+  logic [DEPTH-1:0] write_entry;
 
-    secy_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_entry),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  for (genvar i = 0; i < DEPTH; i++) begin : g_write
+    assign write_entry[i] = beat_valid & (write_pointer[PTR_BITS-1:0] == PTR_BITS'(i));
+  end
 
-    logic [WORD-1:0] stored;
+  for (genvar s = 0; s < SLICES; s++) begin : g_store
+    localparam int LOW   = s * SLICE_BITS;
+    localparam int WIDTH = (s < DATA_SLICES) ? SLICE_BITS : WORD - 512;
 
-    always_ff @(posedge entry_clk) begin
-      stored <= write_word;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] stored;
+
+      secy_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_entry[i]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= write_word[LOW +: WIDTH];
+      end
+
+      assign entry[i][LOW +: WIDTH] = stored;
     end
-
-    assign entry[i] = stored;
   end
 
   // ---------------------------------------------------------------------------
@@ -123,12 +138,7 @@ module secy_beat_fifo #(
 
   logic [2:0]             read_enable;
   logic [2:0]             read_hold;
-  logic [DEPTH-1:0]       read_select;
-  logic [SELECT_LOW-1:0]  select_low;
-  logic [SELECT_HIGH-1:0] select_high;
   logic [PTR_BITS:0]      read_pointer_next;
-  logic [SELECT_LOW-1:0]  select_low_next;
-  logic [SELECT_HIGH-1:0] select_high_next;
 
   for (genvar k = 0; k < 3; k++) begin : g_read_enable
     assign read_enable[k] = read_when_stalled[k] | (out_ready & read_when_ready[k]);
@@ -136,8 +146,6 @@ module secy_beat_fifo #(
   end
 
   assign read_pointer_next = rst_sync_n ? next_pointer(read_pointer) : '0;
-  assign select_low_next   = rst_sync_n ? {select_low[SELECT_LOW-2:0], select_high[SELECT_HIGH-1]} : SELECT_LOW'(1);
-  assign select_high_next  = rst_sync_n ? {select_high[SELECT_HIGH-2:0], select_low[SELECT_LOW-1]} : '0;
 
   secy_load_register #(
     .WIDTH (PTR_BITS + 1)
@@ -149,27 +157,40 @@ module secy_beat_fifo #(
     .value (read_pointer)
   );
 
-  secy_load_register #(
-    .WIDTH (SELECT_LOW)
-  ) u_select_low (
-    .clk   (clk),
-    .load  (read_enable[1]),
-    .hold  (read_hold[1]),
-    .next  (select_low_next),
-    .value (select_low)
-  );
+  // Each slice has its own copy of the select ring, loaded by the same
+  // enables, so each copy drives only its slice's multiplexer. All copies
+  // leave reset at the same value and take the same steps, so they are
+  // equal in every cycle.
+  logic [SELECT_LOW-1:0]  select_low_copy  [SLICES];
+  logic [SELECT_HIGH-1:0] select_high_copy [SLICES];
 
-  secy_load_register #(
-    .WIDTH (SELECT_HIGH)
-  ) u_select_high (
-    .clk   (clk),
-    .load  (read_enable[2]),
-    .hold  (read_hold[2]),
-    .next  (select_high_next),
-    .value (select_high)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    logic [SELECT_LOW-1:0]  low_next;
+    logic [SELECT_HIGH-1:0] high_next;
 
-  assign read_select = {select_high, select_low};
+    assign low_next  = rst_sync_n ? {select_low_copy[s][SELECT_LOW-2:0], select_high_copy[s][SELECT_HIGH-1]} : SELECT_LOW'(1);
+    assign high_next = rst_sync_n ? {select_high_copy[s][SELECT_HIGH-2:0], select_low_copy[s][SELECT_LOW-1]} : '0;
+
+    secy_load_register #(
+      .WIDTH (SELECT_LOW)
+    ) u_select_low (
+      .clk   (clk),
+      .load  (read_enable[1]),
+      .hold  (read_hold[1]),
+      .next  (low_next),
+      .value (select_low_copy[s])
+    );
+
+    secy_load_register #(
+      .WIDTH (SELECT_HIGH)
+    ) u_select_high (
+      .clk   (clk),
+      .load  (read_enable[2]),
+      .hold  (read_hold[2]),
+      .next  (high_next),
+      .value (select_high_copy[s])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -181,10 +202,20 @@ module secy_beat_fifo #(
 
   assign head_valid = (read_pointer != write_pointer);
 
-  always_comb begin
-    head_word = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_word = head_word | ({WORD{read_select[i]}} & entry[i]);
+  for (genvar s = 0; s < SLICES; s++) begin : g_read
+    localparam int LOW   = s * SLICE_BITS;
+    localparam int WIDTH = (s < DATA_SLICES) ? SLICE_BITS : WORD - 512;
+
+    logic [DEPTH-1:0] slice_select;
+
+    assign slice_select = {select_high_copy[s], select_low_copy[s]};
+
+    always_comb begin
+      head_word[LOW +: WIDTH] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_word[LOW +: WIDTH] = head_word[LOW +: WIDTH] |
+                                  ({WIDTH{slice_select[i]}} & entry[i][LOW +: WIDTH]);
+      end
     end
   end
 

@@ -103,9 +103,11 @@ module secy_out_stage (
     end
   end
 
+  // out_sop and out_eop are cleared by the reset, so that they are known
+  // while out_valid is low after reset: a cipher may sample them then.
   always_ff @(posedge clk) begin
-    out_sop   <= (group_load[SIDEBAND_GROUP] & emit_sop) | (group_hold[SIDEBAND_GROUP] & out_sop);
-    out_eop   <= (group_load[SIDEBAND_GROUP] & emit_eop) | (group_hold[SIDEBAND_GROUP] & out_eop);
+    out_sop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit_sop) | (group_hold[SIDEBAND_GROUP] & out_sop));
+    out_eop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit_eop) | (group_hold[SIDEBAND_GROUP] & out_eop));
     out_bytes <= ({7{group_load[SIDEBAND_GROUP]}} & emit_bytes) | ({7{group_hold[SIDEBAND_GROUP]}} & out_bytes);
   end
 
