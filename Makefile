@@ -24,11 +24,16 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # given here as well.
 TRACKS := $(CURDIR)/flow/common/tracks.tcl
 
+# The wire RC estimates are fitted to the extracted partition
+# (runs/rc-calibration.rst). The platform file sets SET_RC_TCL too.
+PORT_RC := $(CURDIR)/flow/common/wire_rc.tcl
+
 PORT_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) \
     WORK_HOME=$(abspath $(PORT_WORK)) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
-    MAKE_TRACKS=$(TRACKS)
+    MAKE_TRACKS=$(TRACKS) \
+    SET_RC_TCL=$(PORT_RC)
 
 .PHONY: port-synth port-floorplan port-place port-early
 port-synth:
@@ -56,18 +61,21 @@ PORT_LATE_FLOW = $(PORT_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0 \
 port-cts:
 	$(PORT_LATE_FLOW) cts
 
-# The repair after global routing is skipped: on run port-route-02 it worked
-# through 840 of 2,650 setup endpoints in 12 minutes (-82 ps to -48 ps).
-# Detailed routing gives better parasitics than global routing, and what is
-# left is repaired on the routed database.
 port-grt:
-	$(PORT_LATE_FLOW) SKIP_INCREMENTAL_REPAIR=1 grt
+	$(PORT_LATE_FLOW) grt
 
 port-route:
 	$(PORT_LATE_FLOW) route
 
 port-final:
 	$(PORT_LATE_FLOW) finish
+
+# Supply feed points of both levels' sign-off: the partition's from its
+# power grid, the top's from its die
+.PHONY: power-sources
+power-sources: $(PORT_RESULT)/2_floorplan.odb
+	ODB=$< OUT=signoff/secy_port.power.toml openroad -no_splash -exit scripts/power_sources.tcl
+	$(PYTHON) scripts/bump_sources.py flow/secy_top/config.mk signoff/secy_top.power.toml
 
 .PHONY: port-clean
 port-clean:

@@ -12,8 +12,11 @@ from openroad import Design, Tech
 # Targets
 # ============================================================================
 
+# The core holds the final design at 54%. The tree, hold and repair after
+# placement added 5.5 points in run port-route-05, so the placed design
+# must leave that room and no more than a little over it.
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.02          # absolute, so 52% to 56% passes
+UTILIZATION_GROWTH = 0.06             # placed design between 48% and 54%
 ASPECT = 2.0                          # core width over height
 ASPECT_TOLERANCE = 0.05
 TOP_LAYER = "M6"
@@ -90,9 +93,9 @@ for inst in block.getInsts():
     master = inst.getMaster()
     cell_area += master.getWidth() * master.getHeight()
 utilization = cell_area / core_area
-check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+check("utilization", UTILIZATION - UTILIZATION_GROWTH <= utilization <= UTILIZATION,
       f"{100 * utilization:.1f}% of {core_area / dbu / dbu:.0f} um2, "
-      f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+      f"placed target {100 * (UTILIZATION - UTILIZATION_GROWTH):.0f} to {100 * UTILIZATION:.0f}")
 
 aspect = core.dx() / core.dy()
 check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,

@@ -2,7 +2,7 @@
 # secy_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/secy_top.limits.toml"
+include = ["signoff/secy_top.limits.toml", "signoff/secy_top.power.toml"]
 design  = "designs/secy_top.json"
 
 # The PN band, the partitions and their channels make a large top: every
@@ -62,108 +62,11 @@ lib  = { slow = "$views/secy_port_SS.lib", typical = "$views/secy_port_TT.lib", 
 # ============================================================================
 # Power
 # ============================================================================
+# The bumps' feed points are in a file that scripts/bump_sources.py writes
+# from the die (make power-sources).
 
-# Bumps stand on a 50 um array of four columns and nine rows centred on the
-# die, VDD and VSS in a checkerboard. Each bump feeds its rail at the M9
-# straps under its 16 um pad, at the pad's centre line and 5 um to either
-# side. The straps are 1.6 um wide at a 10.8 um pitch for each rail, VSS
-# centred at 2.7 um and VDD at 8.1 um.
 [power]
 mode = "func"
-sources.VDD = [
-    # bump at (19.608, 13.84)
-    ["M9",  18.9,   8.84], ["M9",  18.9,  13.84], ["M9",  18.9,  18.84],
-    # bump at (119.608, 13.84)
-    ["M9", 116.1,   8.84], ["M9", 116.1,  13.84], ["M9", 116.1,  18.84],
-    ["M9", 126.9,   8.84], ["M9", 126.9,  13.84], ["M9", 126.9,  18.84],
-    # bump at (69.608, 63.84)
-    ["M9",  62.1,  58.84], ["M9",  62.1,  63.84], ["M9",  62.1,  68.84],
-    ["M9",  72.9,  58.84], ["M9",  72.9,  63.84], ["M9",  72.9,  68.84],
-    # bump at (169.608, 63.84)
-    ["M9", 170.1,  58.84], ["M9", 170.1,  63.84], ["M9", 170.1,  68.84],
-    # bump at (19.608, 113.84)
-    ["M9",  18.9, 108.84], ["M9",  18.9, 113.84], ["M9",  18.9, 118.84],
-    # bump at (119.608, 113.84)
-    ["M9", 116.1, 108.84], ["M9", 116.1, 113.84], ["M9", 116.1, 118.84],
-    ["M9", 126.9, 108.84], ["M9", 126.9, 113.84], ["M9", 126.9, 118.84],
-    # bump at (69.608, 163.84)
-    ["M9",  62.1, 158.84], ["M9",  62.1, 163.84], ["M9",  62.1, 168.84],
-    ["M9",  72.9, 158.84], ["M9",  72.9, 163.84], ["M9",  72.9, 168.84],
-    # bump at (169.608, 163.84)
-    ["M9", 170.1, 158.84], ["M9", 170.1, 163.84], ["M9", 170.1, 168.84],
-    # bump at (19.608, 213.84)
-    ["M9",  18.9, 208.84], ["M9",  18.9, 213.84], ["M9",  18.9, 218.84],
-    # bump at (119.608, 213.84)
-    ["M9", 116.1, 208.84], ["M9", 116.1, 213.84], ["M9", 116.1, 218.84],
-    ["M9", 126.9, 208.84], ["M9", 126.9, 213.84], ["M9", 126.9, 218.84],
-    # bump at (69.608, 263.84)
-    ["M9",  62.1, 258.84], ["M9",  62.1, 263.84], ["M9",  62.1, 268.84],
-    ["M9",  72.9, 258.84], ["M9",  72.9, 263.84], ["M9",  72.9, 268.84],
-    # bump at (169.608, 263.84)
-    ["M9", 170.1, 258.84], ["M9", 170.1, 263.84], ["M9", 170.1, 268.84],
-    # bump at (19.608, 313.84)
-    ["M9",  18.9, 308.84], ["M9",  18.9, 313.84], ["M9",  18.9, 318.84],
-    # bump at (119.608, 313.84)
-    ["M9", 116.1, 308.84], ["M9", 116.1, 313.84], ["M9", 116.1, 318.84],
-    ["M9", 126.9, 308.84], ["M9", 126.9, 313.84], ["M9", 126.9, 318.84],
-    # bump at (69.608, 363.84)
-    ["M9",  62.1, 358.84], ["M9",  62.1, 363.84], ["M9",  62.1, 368.84],
-    ["M9",  72.9, 358.84], ["M9",  72.9, 363.84], ["M9",  72.9, 368.84],
-    # bump at (169.608, 363.84)
-    ["M9", 170.1, 358.84], ["M9", 170.1, 363.84], ["M9", 170.1, 368.84],
-    # bump at (19.608, 413.84)
-    ["M9",  18.9, 408.84], ["M9",  18.9, 413.84], ["M9",  18.9, 418.84],
-    # bump at (119.608, 413.84)
-    ["M9", 116.1, 408.84], ["M9", 116.1, 413.84], ["M9", 116.1, 418.84],
-    ["M9", 126.9, 408.84], ["M9", 126.9, 413.84], ["M9", 126.9, 418.84],
-]
-sources.VSS = [
-    # bump at (69.608, 13.84)
-    ["M9",  67.5,   8.84], ["M9",  67.5,  13.84], ["M9",  67.5,  18.84],
-    # bump at (169.608, 13.84)
-    ["M9", 164.7,   8.84], ["M9", 164.7,  13.84], ["M9", 164.7,  18.84],
-    ["M9", 175.5,   8.84], ["M9", 175.5,  13.84], ["M9", 175.5,  18.84],
-    # bump at (19.608, 63.84)
-    ["M9",  13.5,  58.84], ["M9",  13.5,  63.84], ["M9",  13.5,  68.84],
-    ["M9",  24.3,  58.84], ["M9",  24.3,  63.84], ["M9",  24.3,  68.84],
-    # bump at (119.608, 63.84)
-    ["M9", 121.5,  58.84], ["M9", 121.5,  63.84], ["M9", 121.5,  68.84],
-    # bump at (69.608, 113.84)
-    ["M9",  67.5, 108.84], ["M9",  67.5, 113.84], ["M9",  67.5, 118.84],
-    # bump at (169.608, 113.84)
-    ["M9", 164.7, 108.84], ["M9", 164.7, 113.84], ["M9", 164.7, 118.84],
-    ["M9", 175.5, 108.84], ["M9", 175.5, 113.84], ["M9", 175.5, 118.84],
-    # bump at (19.608, 163.84)
-    ["M9",  13.5, 158.84], ["M9",  13.5, 163.84], ["M9",  13.5, 168.84],
-    ["M9",  24.3, 158.84], ["M9",  24.3, 163.84], ["M9",  24.3, 168.84],
-    # bump at (119.608, 163.84)
-    ["M9", 121.5, 158.84], ["M9", 121.5, 163.84], ["M9", 121.5, 168.84],
-    # bump at (69.608, 213.84)
-    ["M9",  67.5, 208.84], ["M9",  67.5, 213.84], ["M9",  67.5, 218.84],
-    # bump at (169.608, 213.84)
-    ["M9", 164.7, 208.84], ["M9", 164.7, 213.84], ["M9", 164.7, 218.84],
-    ["M9", 175.5, 208.84], ["M9", 175.5, 213.84], ["M9", 175.5, 218.84],
-    # bump at (19.608, 263.84)
-    ["M9",  13.5, 258.84], ["M9",  13.5, 263.84], ["M9",  13.5, 268.84],
-    ["M9",  24.3, 258.84], ["M9",  24.3, 263.84], ["M9",  24.3, 268.84],
-    # bump at (119.608, 263.84)
-    ["M9", 121.5, 258.84], ["M9", 121.5, 263.84], ["M9", 121.5, 268.84],
-    # bump at (69.608, 313.84)
-    ["M9",  67.5, 308.84], ["M9",  67.5, 313.84], ["M9",  67.5, 318.84],
-    # bump at (169.608, 313.84)
-    ["M9", 164.7, 308.84], ["M9", 164.7, 313.84], ["M9", 164.7, 318.84],
-    ["M9", 175.5, 308.84], ["M9", 175.5, 313.84], ["M9", 175.5, 318.84],
-    # bump at (19.608, 363.84)
-    ["M9",  13.5, 358.84], ["M9",  13.5, 363.84], ["M9",  13.5, 368.84],
-    ["M9",  24.3, 358.84], ["M9",  24.3, 363.84], ["M9",  24.3, 368.84],
-    # bump at (119.608, 363.84)
-    ["M9", 121.5, 358.84], ["M9", 121.5, 363.84], ["M9", 121.5, 368.84],
-    # bump at (69.608, 413.84)
-    ["M9",  67.5, 408.84], ["M9",  67.5, 413.84], ["M9",  67.5, 418.84],
-    # bump at (169.608, 413.84)
-    ["M9", 164.7, 408.84], ["M9", 164.7, 413.84], ["M9", 164.7, 418.84],
-    ["M9", 175.5, 408.84], ["M9", 175.5, 413.84], ["M9", 175.5, 418.84],
-]
 
 # ============================================================================
 # Scan

@@ -114,6 +114,10 @@ if {[info exists ::env(HOLD_KEEP_INPUTS)]} {
 }
 
 # Hold repair at both corners
+# The platform bars every cell of drive strength xp, the kit's delay cells
+# (HB*) among them. Hold repair takes them again: on the same tree it needed
+# 1,470 of them against 3,218 plain buffers.
+unset_dont_use [get_lib_cells HB*]
 repair_timing_helper -hold
 
 detailed_placement

@@ -102,6 +102,7 @@ if {[info exists ::env(HOLD_KEEP_INPUTS)]} {
 foreach net $kept_nets {
     $net setDoNotTouch 1
 }
+unset_dont_use [get_lib_cells HB*]
 repair_timing_helper -hold
 foreach net $kept_nets {
     $net setDoNotTouch 0

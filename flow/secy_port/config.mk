@@ -58,11 +58,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
-# The core holds the first placed area (8,266 um2) at 54% utilization, 2:1
-# with the wide side horizontal: 3,240 sites by 324 rows (174.96 um by
-# 87.48 um). A 1.08 um ring outside the core carries the pins.
-export DIE_AREA  = 0 0 177.12 89.64
-export CORE_AREA = 1.08 1.08 176.04 88.56
+# The core holds the sign-off cell and macro area of run port-route-05
+# (8,989 um2) at 54% utilization, 2:1 with the wide side horizontal: 3,378
+# sites by 338 rows (182.412 um by 91.26 um, 16,647 um2). A 1.08 um ring
+# outside the core carries the pins. The die (17,243 um2) and the top built
+# from four of them stay within their outline goals.
+export DIE_AREA  = 0 0 184.572 93.42
+export CORE_AREA = 1.08 1.08 183.492 92.34
 
 export FOOTPRINT_TCL       = $(PORT_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PORT_FLOW)/macros.tcl
@@ -82,8 +84,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.62
 
-# m = (4 x 13,393 partition + 3,308 top flip-flops) / 64 chains = 888.8, so 889
-export SCAN_CHAIN_LENGTH     = 889
+# m = (4 x 13,505 partition + 3,308 top flip-flops) / 64 chains = 895.75, so 896
+export SCAN_CHAIN_LENGTH     = 896
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl

@@ -15,3 +15,6 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# Delay cells for the hold repair after global routing, as after the tree
+unset_dont_use [get_lib_cells HB*]

@@ -19,11 +19,34 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# SRAM band straps
+# Most of the SRAMs' drop was in the M6 above them. Two more pairs cross
+# their band between the regular ones, the upper just inside the north edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set ram_top $core_y
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        set ram_top [expr {max($ram_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+set band_first [expr {0.513 + 2.7}]
+set band_offset [expr {$band_first + 5.4 * floor(($ram_top - $core_y - $band_first - 0.528) / 5.4) - 10.8}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+    -offset $band_offset -number_of_straps 2
+
 # SRAM grid
-# The SRAMs' supply pins are M4 bars across the whole macro. The core's M5
-# straps pass over them and drop vias onto every bar.
+# Sign-off draws each SRAM's current at the middle of its M4 bars. Pairs at
+# 1.35 um, one astride the middle and the first 1.3 um clear of the west
+# pins, replace the core's M5 over each macro. A full north halo leaves the
+# core's M5 partway across the last VSS strap with no via (PDN-0110).
+set ram_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
-    -halo [list $halo_x $halo_y $halo_x $halo_y]
+    -grid_over_boundary -halo [list $halo_x $halo_y $halo_x [expr {$halo_y / 2}]]
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 \
+    -offset [expr {fmod($ram_width / 2 - 0.144, 1.35) + 1.35}]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

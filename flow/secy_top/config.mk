@@ -66,14 +66,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 # Floorplan
 # ============================================================================
 
-# Die of 3,504 sites by 1,584 rows (189.216 um by 427.68 um). The four
-# partitions of 177.12 um by 89.64 um leave 6.048 um at the west and east
+# Die of 3,642 sites by 1,640 rows (196.668 um by 442.8 um). The four
+# partitions of 184.572 um by 93.42 um leave 6.048 um at the west and east
 # edges, 2.16 um at the south and north edges, 5.4 um between the two
 # copies on each side and 54 um for the PN band. The core stops one row
 # short of the south and north edges, because pdngen drops the rail vias of
 # a row that lies on the die edge.
-export DIE_AREA  = 0 0 189.216 427.68
-export CORE_AREA = 0 0.27 189.216 427.41
+export DIE_AREA  = 0 0 196.668 442.8
+export CORE_AREA = 0 0.27 196.668 442.53
 
 export TOP_EDGE_MARGIN = 2.16
 export TOP_CHANNEL     = 5.4
