@@ -210,6 +210,146 @@ check-ir-selftest:
 	done
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Each level's views are written from its final database into a folder of
+# its own, with a manifest. The top's timing views read the partition's
+# hand-off Liberty, so the partition comes first. Every OpenROAD session
+# writes one view; its log goes to $(HANDOFF_DIR)/logs.
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CORES   ?= 2
+HANDOFF_MODES   := func shift capture mbist
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+
+HANDOFF_PORT_DATABASE ?= $(PORT_FINAL)
+HANDOFF_PORT_GDS      ?= $(PORT_RESULT)/6_final.gds
+HANDOFF_PORT_SIGNOFF  ?= $(SIGNOFF_OUT)/secy_port
+HANDOFF_TOP_DATABASE  ?= $(TOP_FINAL)
+HANDOFF_TOP_GDS       ?= $(TOP_RESULT)/6_final.gds
+HANDOFF_TOP_SIGNOFF   ?= $(SIGNOFF_OUT)/secy_top
+
+# Level, database, output, and the view with its own settings
+HANDOFF_SESSION = mkdir -p $(HANDOFF_LOGS) && \
+    $(4) LEVEL=$(1) DATABASE=$(2) OUTPUT=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    openroad -exit -no_splash -threads $(HANDOFF_CORES) scripts/handoff_views.tcl \
+    > $(HANDOFF_LOGS)/$(notdir $(3)).log 2>&1 || \
+    { tail -5 $(HANDOFF_LOGS)/$(notdir $(3)).log; exit 1; }
+
+# Mode and corner of a constraint file's stem (func_SS)
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: handoff handoff-port handoff-top handoff-inputs-port handoff-inputs-top
+handoff:
+	$(MAKE) handoff-port
+	$(MAKE) handoff-top
+
+# ----------------------------------------------------------------------------
+# secy_port
+# ----------------------------------------------------------------------------
+
+PORT_HANDOFF       = $(HANDOFF_DIR)/secy_port
+PORT_HANDOFF_SPEF  = $(HANDOFF_CORNERS:%=$(PORT_HANDOFF)/secy_port_%.spef)
+PORT_HANDOFF_LIB   = $(HANDOFF_CORNERS:%=$(PORT_HANDOFF)/secy_port_%.lib)
+PORT_HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(PORT_HANDOFF)/secy_port_$(mode)_%.sdc))
+PORT_HANDOFF_FILES = $(addprefix $(PORT_HANDOFF)/secy_port,.gds .lef .v .pg.v) \
+                     $(PORT_HANDOFF_SPEF) $(PORT_HANDOFF_LIB) $(PORT_HANDOFF_SDC)
+
+handoff-inputs-port:
+	@for input in $(HANDOFF_PORT_DATABASE) $(HANDOFF_PORT_GDS); do \
+	    test -s $$input || { echo "handoff: secy_port input $$input is missing; run make port-final"; exit 1; }; \
+	done
+
+handoff-port: handoff-inputs-port
+	$(MAKE) $(PORT_HANDOFF_FILES)
+	$(PYTHON) scripts/handoff.py manifest secy_port $(PORT_HANDOFF) --signoff $(HANDOFF_PORT_SIGNOFF) \
+	    --source database=$(HANDOFF_PORT_DATABASE) --source gds=$(HANDOFF_PORT_GDS)
+
+$(PORT_HANDOFF)/secy_port.gds: $(HANDOFF_PORT_GDS)
+	mkdir -p $(PORT_HANDOFF)
+	$(PYTHON) scripts/handoff.py gds secy_port $< $@
+
+$(PORT_HANDOFF)/secy_port.lef: $(HANDOFF_PORT_DATABASE)
+	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=lef)
+
+$(PORT_HANDOFF)/secy_port.v: $(HANDOFF_PORT_DATABASE)
+	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=netlist)
+
+$(PORT_HANDOFF)/secy_port.pg.v: $(HANDOFF_PORT_DATABASE)
+	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=power_netlist)
+
+# Parasitics come from the sign-off run when its report names this
+# database, and are extracted otherwise.
+$(PORT_HANDOFF_SPEF) &: $(HANDOFF_PORT_DATABASE)
+	mkdir -p $(PORT_HANDOFF)
+	$(PYTHON) scripts/handoff.py parasitics secy_port $< $(PORT_HANDOFF)/secy_port \
+	    --signoff $(HANDOFF_PORT_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7 --threads $(HANDOFF_CORES)
+
+$(PORT_HANDOFF_LIB): $(PORT_HANDOFF)/secy_port_%.lib: $(PORT_HANDOFF)/secy_port_%.spef \
+        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc
+	$(call HANDOFF_SESSION,secy_port,$(HANDOFF_PORT_DATABASE),$@,VIEW=lib CORNER=$* SPEF=$<)
+
+$(PORT_HANDOFF_SDC): $(PORT_HANDOFF)/secy_port_%.sdc: $(PORT_HANDOFF_SPEF) \
+        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc
+	$(call HANDOFF_SESSION,secy_port,$(HANDOFF_PORT_DATABASE),$@,VIEW=sdc MODE=$(call handoff_mode,$*) \
+	    CORNER=$(call handoff_corner,$*) SPEF=$(PORT_HANDOFF)/secy_port_$(call handoff_corner,$*).spef)
+
+# ----------------------------------------------------------------------------
+# secy_top
+# ----------------------------------------------------------------------------
+
+TOP_HANDOFF       = $(HANDOFF_DIR)/secy_top
+TOP_HANDOFF_SPEF  = $(HANDOFF_CORNERS:%=$(TOP_HANDOFF)/secy_top_%.spef)
+TOP_HANDOFF_LIB   = $(HANDOFF_CORNERS:%=$(TOP_HANDOFF)/secy_top_%.lib)
+TOP_HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(TOP_HANDOFF)/secy_top_$(mode)_%.sdc))
+TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/secy_top,.gds .lef .v .pg.v) \
+                    $(TOP_HANDOFF_SPEF) $(TOP_HANDOFF_LIB) $(TOP_HANDOFF_SDC)
+
+# The partition's hand-off views must exist as well: the top's GDS is
+# compared with the partition's, and its timing views read its Liberty.
+handoff-inputs-top:
+	@for input in $(HANDOFF_TOP_DATABASE) $(HANDOFF_TOP_GDS) $(PORT_HANDOFF)/secy_port.gds $(PORT_HANDOFF_LIB); do \
+	    test -s $$input || { echo "handoff: secy_top input $$input is missing; run make top-final and make handoff-port"; exit 1; }; \
+	done
+
+handoff-top: handoff-inputs-top
+	$(MAKE) $(TOP_HANDOFF_FILES)
+	$(PYTHON) scripts/handoff.py manifest secy_top $(TOP_HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) \
+	    --source database=$(HANDOFF_TOP_DATABASE) --source gds=$(HANDOFF_TOP_GDS) \
+	    --source partition=$(PORT_HANDOFF)/manifest.txt
+
+$(TOP_HANDOFF)/secy_top.gds: $(HANDOFF_TOP_GDS) $(PORT_HANDOFF)/secy_port.gds
+	mkdir -p $(TOP_HANDOFF)
+	$(PYTHON) scripts/handoff.py gds secy_top $< $@ --partition $(PORT_HANDOFF)/secy_port.gds
+
+$(TOP_HANDOFF)/secy_top.lef: $(HANDOFF_TOP_DATABASE)
+	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=lef)
+
+$(TOP_HANDOFF)/secy_top.v: $(HANDOFF_TOP_DATABASE)
+	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=netlist)
+
+$(TOP_HANDOFF)/secy_top.pg.v: $(HANDOFF_TOP_DATABASE)
+	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=power_netlist)
+
+$(TOP_HANDOFF_SPEF) &: $(HANDOFF_TOP_DATABASE)
+	mkdir -p $(TOP_HANDOFF)
+	$(PYTHON) scripts/handoff.py parasitics secy_top $< $(TOP_HANDOFF)/secy_top \
+	    --signoff $(HANDOFF_TOP_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7 --threads $(HANDOFF_CORES)
+
+$(TOP_HANDOFF_LIB): $(TOP_HANDOFF)/secy_top_%.lib: $(TOP_HANDOFF)/secy_top_%.spef \
+        $(PORT_HANDOFF)/secy_port_%.lib $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc
+	$(call HANDOFF_SESSION,secy_top,$(HANDOFF_TOP_DATABASE),$@,VIEW=lib CORNER=$* SPEF=$< \
+	    PARTITION_LIBERTY=$(PORT_HANDOFF)/secy_port_$*.lib)
+
+$(TOP_HANDOFF_SDC): $(TOP_HANDOFF)/secy_top_%.sdc: $(TOP_HANDOFF_SPEF) $(PORT_HANDOFF_LIB) \
+        $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc
+	$(call HANDOFF_SESSION,secy_top,$(HANDOFF_TOP_DATABASE),$@,VIEW=sdc MODE=$(call handoff_mode,$*) \
+	    CORNER=$(call handoff_corner,$*) SPEF=$(TOP_HANDOFF)/secy_top_$(call handoff_corner,$*).spef \
+	    PARTITION_LIBERTY=$(PORT_HANDOFF)/secy_port_$(call handoff_corner,$*).lib)
+
+# ============================================================================
 # Scan chains, scan shift and four-state simulation
 # ============================================================================
 # Netlists default to the final ones. Before the finish stage, set

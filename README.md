@@ -185,6 +185,7 @@ route shared the machine, and at commit fea36d2 in 21 minutes.
 | `check-targets`, `flat-sta`, `check-ir` (each with `-selftest`) | utilization, SLVT and channels; flat timing; IR split |
 | `model` | Murphi models of the PN store (outside CI) |
 | `pictures` | layout pictures under `runs/` |
+| `handoff`, `handoff-port`, `handoff-top` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level from its final database, with a manifest (`build/handoff`) |
 | `signoff` | both levels to GDS, a whole sign-off run of each, then every own check |
 | `ci` | the test command |
 
