@@ -267,32 +267,32 @@ handoff-port: handoff-inputs-port
 	$(PYTHON) scripts/handoff.py manifest secy_port $(PORT_HANDOFF) --signoff $(HANDOFF_PORT_SIGNOFF) \
 	    --source database=$(HANDOFF_PORT_DATABASE) --source gds=$(HANDOFF_PORT_GDS)
 
-$(PORT_HANDOFF)/secy_port.gds: $(HANDOFF_PORT_GDS)
+$(PORT_HANDOFF)/secy_port.gds: $(HANDOFF_PORT_GDS) scripts/handoff.py
 	mkdir -p $(PORT_HANDOFF)
 	$(PYTHON) scripts/handoff.py gds secy_port $< $@
 
-$(PORT_HANDOFF)/secy_port.lef: $(HANDOFF_PORT_DATABASE)
+$(PORT_HANDOFF)/secy_port.lef: $(HANDOFF_PORT_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=lef)
 
-$(PORT_HANDOFF)/secy_port.v: $(HANDOFF_PORT_DATABASE)
+$(PORT_HANDOFF)/secy_port.v: $(HANDOFF_PORT_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=netlist)
 
-$(PORT_HANDOFF)/secy_port.pg.v: $(HANDOFF_PORT_DATABASE)
+$(PORT_HANDOFF)/secy_port.pg.v: $(HANDOFF_PORT_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_port,$<,$@,VIEW=power_netlist)
 
 # Parasitics come from the sign-off run when its report names this
 # database, and are extracted otherwise.
-$(PORT_HANDOFF_SPEF) &: $(HANDOFF_PORT_DATABASE)
+$(PORT_HANDOFF_SPEF) &: $(HANDOFF_PORT_DATABASE) scripts/handoff.py
 	mkdir -p $(PORT_HANDOFF)
 	$(PYTHON) scripts/handoff.py parasitics secy_port $< $(PORT_HANDOFF)/secy_port \
 	    --signoff $(HANDOFF_PORT_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7 --threads $(HANDOFF_CORES)
 
 $(PORT_HANDOFF_LIB): $(PORT_HANDOFF)/secy_port_%.lib: $(PORT_HANDOFF)/secy_port_%.spef \
-        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc
+        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_port,$(HANDOFF_PORT_DATABASE),$@,VIEW=lib CORNER=$* SPEF=$<)
 
 $(PORT_HANDOFF_SDC): $(PORT_HANDOFF)/secy_port_%.sdc: $(PORT_HANDOFF_SPEF) \
-        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc
+        $(HANDOFF_PORT_DATABASE) constraints/secy_port.sdc scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_port,$(HANDOFF_PORT_DATABASE),$@,VIEW=sdc MODE=$(call handoff_mode,$*) \
 	    CORNER=$(call handoff_corner,$*) SPEF=$(PORT_HANDOFF)/secy_port_$(call handoff_corner,$*).spef)
 
@@ -320,31 +320,31 @@ handoff-top: handoff-inputs-top
 	    --source database=$(HANDOFF_TOP_DATABASE) --source gds=$(HANDOFF_TOP_GDS) \
 	    --source partition=$(PORT_HANDOFF)/manifest.txt
 
-$(TOP_HANDOFF)/secy_top.gds: $(HANDOFF_TOP_GDS) $(PORT_HANDOFF)/secy_port.gds
+$(TOP_HANDOFF)/secy_top.gds: $(HANDOFF_TOP_GDS) $(PORT_HANDOFF)/secy_port.gds scripts/handoff.py
 	mkdir -p $(TOP_HANDOFF)
 	$(PYTHON) scripts/handoff.py gds secy_top $< $@ --partition $(PORT_HANDOFF)/secy_port.gds
 
-$(TOP_HANDOFF)/secy_top.lef: $(HANDOFF_TOP_DATABASE)
+$(TOP_HANDOFF)/secy_top.lef: $(HANDOFF_TOP_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=lef)
 
-$(TOP_HANDOFF)/secy_top.v: $(HANDOFF_TOP_DATABASE)
+$(TOP_HANDOFF)/secy_top.v: $(HANDOFF_TOP_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=netlist)
 
-$(TOP_HANDOFF)/secy_top.pg.v: $(HANDOFF_TOP_DATABASE)
+$(TOP_HANDOFF)/secy_top.pg.v: $(HANDOFF_TOP_DATABASE) scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_top,$<,$@,VIEW=power_netlist)
 
-$(TOP_HANDOFF_SPEF) &: $(HANDOFF_TOP_DATABASE)
+$(TOP_HANDOFF_SPEF) &: $(HANDOFF_TOP_DATABASE) scripts/handoff.py
 	mkdir -p $(TOP_HANDOFF)
 	$(PYTHON) scripts/handoff.py parasitics secy_top $< $(TOP_HANDOFF)/secy_top \
 	    --signoff $(HANDOFF_TOP_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7 --threads $(HANDOFF_CORES)
 
 $(TOP_HANDOFF_LIB): $(TOP_HANDOFF)/secy_top_%.lib: $(TOP_HANDOFF)/secy_top_%.spef \
-        $(PORT_HANDOFF)/secy_port_%.lib $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc
+        $(PORT_HANDOFF)/secy_port_%.lib $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_top,$(HANDOFF_TOP_DATABASE),$@,VIEW=lib CORNER=$* SPEF=$< \
 	    PARTITION_LIBERTY=$(PORT_HANDOFF)/secy_port_$*.lib)
 
 $(TOP_HANDOFF_SDC): $(TOP_HANDOFF)/secy_top_%.sdc: $(TOP_HANDOFF_SPEF) $(PORT_HANDOFF_LIB) \
-        $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc
+        $(HANDOFF_TOP_DATABASE) constraints/secy_top.sdc scripts/handoff_views.tcl
 	$(call HANDOFF_SESSION,secy_top,$(HANDOFF_TOP_DATABASE),$@,VIEW=sdc MODE=$(call handoff_mode,$*) \
 	    CORNER=$(call handoff_corner,$*) SPEF=$(TOP_HANDOFF)/secy_top_$(call handoff_corner,$*).spef \
 	    PARTITION_LIBERTY=$(PORT_HANDOFF)/secy_port_$(call handoff_corner,$*).lib)

@@ -110,11 +110,44 @@ if {$corner ni {SS TT FF}} {
     stop "unknown corner $corner"
 }
 
+# The kit's clock gates give the falling arc from CLK to GCLK the condition
+# "(ENA) + (!ENA * SE)". With scan_en held at 1 in shift mode the timer then
+# moves the gated registers' clock arrival (the mean fell from 321.8 ps to
+# 310.1 ps at SS on run port-route-05), although the gate passes the clock
+# in both modes. Sign-off reads that arc without its condition, and so do
+# these sessions, so that the budgets count from the same register.
+proc read_unconditional_gates {lib} {
+    set file [open $lib]
+    set lines [split [read $file] \n]
+    close $file
+
+    set kept {}
+    set previous ""
+    foreach line $lines {
+        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";} &&
+            [string trim $previous] eq {timing_type : combinational_fall;}} {
+            continue
+        }
+        lappend kept $line
+        set previous $line
+    }
+
+    set file [file tempfile copy [file tail $lib]]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    read_liberty $copy
+    file delete $copy
+}
+
 # Cell libraries of the corner in every threshold flavour, the releases of
 # 2021 and 2022 that the platform reads
 set pattern "asap7sc7p5t_*VT_${corner}_nldm_2\[12\]*.lib*"
 foreach lib [lsort [glob $platform/lib/NLDM/$pattern]] {
-    read_liberty $lib
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        read_unconditional_gates $lib
+    } else {
+        read_liberty $lib
+    }
 }
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
