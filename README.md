@@ -200,5 +200,5 @@ route shared the machine, and at commit fea36d2 in 21 minutes.
 | `flow/` | ORFS configurations and the project's hooks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | own checks, scan and four-state simulation drivers, layout pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and layout pictures |
