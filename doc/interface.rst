@@ -454,67 +454,172 @@ change of the core's pending bits within four ``pclk`` cycles. A read of
 ``IRQ_STATUS`` right after a write of ``EVENT_CLEAR`` can still show the
 cleared bit.
 
-10. TAP
-=======
+10. TAP and MBIST Registers
+===========================
 
-10.1 Instructions
------------------
+10.1 Instruction register
+-------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0101 in Capture-IR. The block has no pads and so no boundary-scan register.
-The instructions are listed below. Every code not listed selects BYPASS.
+The TAP (``secy_tap``) follows IEEE 1149.1. The block has no pads, so it has
+no boundary-scan register and none of the instructions that use one. The
+instruction register is 4 bits long. It captures 0101 in Capture-IR, and
+``trst_n`` and the Test-Logic-Reset state select IDCODE. The instructions are
+listed below. Every code not listed selects BYPASS.
 
-======  ============  ===============  ============================================
-Code    Name          Data register    Use
-======  ============  ===============  ============================================
-0001    IDCODE        IDCODE, 32 bits  Selected in Test-Logic-Reset
-1000    MBIST_CTRL    MBIST command,   Starts and clears an MBIST run
-                      1 bit
-1001    MBIST_STATUS  MBIST status,    Reads the result of the last run
-                      34 bits
-1111    BYPASS        BYPASS, 1 bit    Captures 0
-======  ============  ===============  ============================================
+======  ============  =====================  ===========
+Code    Instruction   Data register          Length
+======  ============  =====================  ===========
+0001    IDCODE        Device identification  32 bits
+1000    MBIST_CTRL    MBIST command          1 bit
+1001    MBIST_STATUS  MBIST status           34 bits
+1111    BYPASS        Bypass                 1 bit
+======  ============  =====================  ===========
 
-Data registers shift from ``tdi`` towards ``tdo``, least significant bit
-first. ``tdo`` changes on the falling edge of ``tck`` and is valid in
-Shift-IR and Shift-DR. Outside those states it is driven but carries no
-information.
+The instruction and data registers shift from ``tdi`` towards ``tdo``, least
+significant bit first, and a new instruction takes effect in Update-IR.
+``tdo`` changes on the falling edge of ``tck``. It carries bit 0 of the
+register being shifted in Shift-IR and Shift-DR, and is driven low in every
+other state and while ``trst_n`` is low. It is never high impedance, because
+the block drives no pad.
 
-10.2 Data registers
+10.2 IDCODE
+-----------
+
+The IDCODE register captures 0x1000_0001, the value of the parameter
+``IDCODE`` of ``secy_tap``, which ``secy_top`` does not override. Its fields
+are listed below. The part number and manufacturer fields hold zero, and a
+chip that needs its own JEDEC code sets that parameter.
+
+=======  =====================  ========
+Bits     Field                  Value
+=======  =====================  ========
+31:28    Version                0x1
+27:12    Part number            0x0000
+11:1     Manufacturer identity  0x000
+0        Fixed by the standard  1
+=======  =====================  ========
+
+10.3 Data registers
 -------------------
 
-The data registers are listed below.
+The data registers, their fields and their reset values are listed below.
+Every register is loaded in Capture-DR. Only the MBIST command register is
+changed by Update-DR.
 
-================  =====  ===============================================================
-Register          Bits   Content
-================  =====  ===============================================================
-IDCODE            31:0   0x1000_0001
-MBIST command     0      Update-DR with 1 sets the command, with 0 clears it.
-                         Capture-DR loads the current command.
-MBIST status      0      done: the run has finished
-MBIST status      1      busy: a run is in progress
-MBIST status      17:2   fail[15:0]: SRAM i failed
-MBIST status      33:18  pass[15:0]: done and not fail[i]
-BYPASS            0      Captures 0
-================  =====  ===============================================================
+==============  =====  ========  ==================================================  ==================
+Register        Bits   Field     Content                                             Reset
+==============  =====  ========  ==================================================  ==================
+BYPASS          0                Captures 0                                          none
+IDCODE          31:0             Captures 0x1000_0001                                none
+MBIST command   0      command   Captures the command. Update-DR with 1 sets it,     0, by ``trst_n``
+                                 with 0 clears it.                                   and in
+                                                                                     Test-Logic-Reset
+MBIST status    0      done      The last run has finished                           0, by ``rst_n``
+MBIST status    1      busy      A run is in progress                                0, by ``rst_n``
+MBIST status    17:2   fail      Bit 2 + i: SRAM i failed (section 10.4)             0, by ``rst_n``
+MBIST status    33:18  pass      Bit 18 + i: done is set and SRAM i did not fail     0, by ``rst_n``
+==============  =====  ========  ==================================================  ==================
 
-The status is captured in Capture-DR. The SRAMs are numbered as below.
-
-=============  ==========================================
-SRAM number    SRAM
-=============  ==========================================
-0 to 7         PN bank 0 to 7
-8 + 2 p        SCI table of port p
-9 + 2 p        SA table of port p
-=============  ==========================================
+The status is kept in the ``clk`` domain by ``secy_mbist_ctrl``. ``done`` and
+``busy`` reach the TAP through two-stage synchronizers on ``tck``, and the
+fail and pass fields read 0 while the synchronized ``done`` is low. The fail
+bits change only while ``done`` is low, so a capture never sees them change.
+``trst_n`` does not clear the status, and a status captured after a reset of
+the TAP reports the last run.
 
 The rising edge of the command, seen in ``clk`` through a two-stage
-synchronizer, starts a run. A new run needs the command cleared and set again,
-and a command still set when ``rst_n`` is released starts no run. The command
-is also cleared in Test-Logic-Reset. ``done`` is cleared at the start of a run
-and the fail bits when its drain ends, at least 128 ``clk`` cycles later, so
-they never change while the TAP can still see ``done`` high. ``rst_n`` clears
-the whole status. Otherwise the status is held until the next run.
+synchronizer, starts a run. It clears ``done`` and sets ``busy``. The fail
+bits are cleared when the drain ends (Specification, section 6.2). At the end
+of the run ``done`` is set, ``busy`` cleared and the fail bits loaded, and they
+are held until the next run or ``rst_n``. A new run needs the command cleared
+and set again, and a command still set when ``rst_n`` is released starts no
+run.
+
+10.4 SRAM numbering
+-------------------
+
+Each SRAM has one fail bit and one pass bit in the MBIST status, as listed
+below. The instances are named as in the final netlists, the partition's
+own instances under ``u_port0`` to ``u_port3``.
+
+====  ========  ========  ====================  ===================================================
+SRAM  Fail bit  Pass bit  Memory                Instance
+====  ========  ========  ====================  ===================================================
+0     2         18        PN bank 0             ``g_bank[0].u_bank.u_sram.u_macro``
+1     3         19        PN bank 1             ``g_bank[1].u_bank.u_sram.u_macro``
+2     4         20        PN bank 2             ``g_bank[2].u_bank.u_sram.u_macro``
+3     5         21        PN bank 3             ``g_bank[3].u_bank.u_sram.u_macro``
+4     6         22        PN bank 4             ``g_bank[4].u_bank.u_sram.u_macro``
+5     7         23        PN bank 5             ``g_bank[5].u_bank.u_sram.u_macro``
+6     8         24        PN bank 6             ``g_bank[6].u_bank.u_sram.u_macro``
+7     9         25        PN bank 7             ``g_bank[7].u_bank.u_sram.u_macro``
+8     10        26        SCI table, port 0     ``u_port0/u_sc_lookup/u_sci_table/u_macro``
+9     11        27        SA table, port 0      ``u_port0/u_sc_lookup/u_sa_table/u_macro``
+10    12        28        SCI table, port 1     ``u_port1/u_sc_lookup/u_sci_table/u_macro``
+11    13        29        SA table, port 1      ``u_port1/u_sc_lookup/u_sa_table/u_macro``
+12    14        30        SCI table, port 2     ``u_port2/u_sc_lookup/u_sci_table/u_macro``
+13    15        31        SA table, port 2      ``u_port2/u_sc_lookup/u_sa_table/u_macro``
+14    16        32        SCI table, port 3     ``u_port3/u_sc_lookup/u_sci_table/u_macro``
+15    17        33        SA table, port 3      ``u_port3/u_sc_lookup/u_sa_table/u_macro``
+====  ========  ========  ====================  ===================================================
+
+SRAM 8 + 2p and 9 + 2p are the partition's ``bist_fail[0]`` and
+``bist_fail[1]`` of port p. A run that passes every SRAM therefore reads
+0x3_FFFC_0001 (``done`` 1, ``busy`` 0, fail 0x0000, pass 0xFFFF). With only
+the SA table of port 0 failing it reads 0x3_F7FC_0801 (fail 0x0200, pass
+0xFDFF).
+
+10.5 MBIST run through the TAP
+------------------------------
+
+A tester starts MBIST and reads its result with the TCK sequence below.
+Bits are listed in the order in which they are applied, one per rising edge
+of ``tck``. ``tdo`` is sampled at the rising edge, and "x" marks a bit that is
+not compared. The sequence starts from any state, with ``test_mode`` and
+``scan_en`` low, ``rst_n`` high and ``clk`` running.
+
+====  ===================  ===========  ===============  ==========================  =================
+Step  Action               ``tms``      ``tdi``          ``tdo``                     State after
+====  ===================  ===========  ===============  ==========================  =================
+1     Reset the TAP        11111        xxxxx            xxxxx                       Test-Logic-Reset
+2     Idle                 0            x                x                           Run-Test/Idle
+3     Select the IR        1100         xxxx             xxxx                        Shift-IR
+4     Shift MBIST_CTRL     0001         0001             1010 (capture 0101)         Exit1-IR
+5     Update the IR        10           xx               xx                          Run-Test/Idle
+6     Select the DR        100          xxx              xxx                         Shift-DR
+7     Shift command 1      1            1                0 (command was clear)       Exit1-DR
+8     Update the DR        10           xx               xx                          Run-Test/Idle
+9     Wait for the run     64 times 0   x                x                           Run-Test/Idle
+10    Select the IR        1100         xxxx             xxxx                        Shift-IR
+11    Shift MBIST_STATUS   0001         1001             1010 (capture 0101)         Exit1-IR
+12    Update the IR        10           xx               xx                          Run-Test/Idle
+13    Select the DR        100          xxx              xxx                         Shift-DR
+14    Shift the status     33 times 0,  34 times 0       bit 0 first: 1 (done),      Exit1-DR
+                           then 1                        0 (busy), 16 times 0
+                                                         (fail), 16 times 1 (pass)
+15    Update the DR        10           xx               xx                          Run-Test/Idle
+16    Select the IR        1100         xxxx             xxxx                        Shift-IR
+17    Shift MBIST_CTRL     0001         0001             1010                        Exit1-IR
+18    Update the IR        10           xx               xx                          Run-Test/Idle
+19    Select the DR        100          xxx              xxx                         Shift-DR
+20    Shift command 0      1            0                1 (command still set)       Exit1-DR
+21    Update the DR        10           xx               xx                          Run-Test/Idle
+====  ===================  ===========  ===============  ==========================  =================
+
+The run starts at the Update-DR of step 8. Step 14 shows a run in which
+every SRAM passes. If ``done`` reads 0 there, a tester repeats steps 13 to 15
+until it reads 1. The wait of step 9 covers a
+run on an idle block. The start command takes 3 ``clk`` cycles to reach the
+controller, the drain lasts at least 128 cycles, March C- makes 1,280
+accesses to each SRAM (128 + 4 x 256 + 128), and the end of the run takes a
+few cycles more, about 1,420 ``clk`` cycles (1.29 us) in all. ``done`` then
+passes two ``tck`` synchronizer stages. The 64 ``tck`` cycles of step 9 last
+2.56 us at 25 MHz. Under traffic the drain lasts until every port is idle
+(section 11), so the run can take longer. Steps 16 to 21 clear the command,
+which a second run needs. Step 1 clears it as well.
+
+After a run every SRAM word is zero, so the SC tables and the PN store must be
+reloaded before traffic resumes (Specification, section 6.2).
 
 11. MBIST Handshake
 ===================
