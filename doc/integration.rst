@@ -518,8 +518,8 @@ stands in ``signoff/pending``.
 Item                         Figure                                                          Run
 ===========================  ==============================================================  =====================
 Partition setup              -105.3 ps at SS, 802 endpoints, -19.87 ns in all, from the      port-route-05,
-                             beat FIFO's read select into the output register                sign-off checks at
-                                                                                             6f35485
+                             beat FIFO's read select into the output register. The select    sign-off checks at
+                             is sliced into nine groups since def7daa, not yet rebuilt.      6f35485
 Partition hold               -26.1 ps at FF, 122 endpoints, beat FIFO scan inputs            same
 Partition clock slew         76.7 ps at TT at one beat FIFO flip-flop (limit 60 ps)          same
 Partition slew               741 pins over 320 ps at SS, worst 550 ps                        same
@@ -547,10 +547,8 @@ IR drop of both levels       7.86% VDD, 6.58% VSS at 1.25 times the power (limit
 ===========================  ==============================================================  =====================
 
 The SRAM Liberty views have one typical corner only, so every timing figure
-through an SRAM pin is an estimate. ``out_sop`` and ``out_eop`` are unknown
-after reset while ``out_valid`` is low, until the first frame has passed, so
-a receiver must qualify them with ``out_valid``. The IDCODE carries no
-manufacturer or part number (Interface, section 10.2).
+through an SRAM pin is an estimate. The IDCODE carries no manufacturer or
+part number (Interface, section 10.2).
 
 10. Partition Pin Order
 =======================
