@@ -28,15 +28,25 @@ foreach lib [lsort [glob $platform/lib/NLDM/$pattern]] {
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 
 # The partition's own constraints with every test pin free, so that the view
-# has the arcs of all four modes.
+# has the arcs of all four modes. The driving cell is left out, because
+# write_timing_model counts the clock port's driving cell into every arc,
+# and set_drive 0 after it does not take it away (clock-to-output 32.7 ps
+# high at SS).
 set ::env(FREE_TEST_PINS) 1
-read_sdc $::env(PORT_SDC)
+set file [open $::env(PORT_SDC)]
+set constraints [read $file]
+close $file
+set count [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
+if {$count != 1} {
+    error "port_views.tcl: found $count set_driving_cell lines in $::env(PORT_SDC), expected 1"
+}
+set ideal_sdc $views/secy_port_ideal_drivers.sdc
+set file [open $ideal_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $ideal_sdc
 
-# Ideal drivers, because write_timing_model would count the clock port's
-# driving cell into every arc.
-set_drive 0 [all_inputs]
-
-source $platform/setRC.tcl
+source $::env(SET_RC_TCL)
 set spef [file rootname $::env(PORT_ODB)].spef
 if {[file exists $spef]} {
     read_spef $spef

@@ -20,7 +20,8 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     PORT_SCAN_CHAINS=$(abspath $(PORT_RESULT))/scan_chains.txt \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
-    MAKE_TRACKS=$(TRACKS)
+    MAKE_TRACKS=$(TRACKS) \
+    SET_RC_TCL=$(PORT_RC)
 
 # ============================================================================
 # Partition views
@@ -31,19 +32,28 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/secy_port.lef $(TOP_VIEWS)/secy_port_SS.lib \
 
 $(TOP_VIEWS)/secy_port.lef: $(PORT_DATABASE) flow/secy_top/port_views.tcl
 	VIEW=lef PORT_ODB=$< PORT_VIEWS=$(TOP_VIEWS) PORT_SDC=constraints/secy_port.sdc \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SET_RC_TCL=$(PORT_RC) \
 	    openroad -exit -no_splash -threads $(TOP_CORES) flow/secy_top/port_views.tcl
 
 $(TOP_VIEWS)/secy_port_%.lib: $(PORT_DATABASE) constraints/secy_port.sdc flow/secy_top/port_views.tcl
 	VIEW=$* PORT_ODB=$< PORT_VIEWS=$(TOP_VIEWS) PORT_SDC=constraints/secy_port.sdc \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SET_RC_TCL=$(PORT_RC) \
 	    openroad -exit -no_splash -threads $(TOP_CORES) flow/secy_top/port_views.tcl
 
 # The partition is placed first, so its database exists when the views'
-# rules are read again.
+# rules are read again. The top's stages follow the views by content: when
+# a view differs from the one the top was built on, the top's results are
+# removed, so that no stage runs on a stale abstract or timing view.
 .PHONY: top-views
 top-views: port-place
 	$(MAKE) $(TOP_VIEW_FILES)
+	mkdir -p $(TOP_WORK)
+	cd $(TOP_VIEWS) && sha256sum $(notdir $(TOP_VIEW_FILES)) > $(abspath $(TOP_WORK))/views.sha256.new
+	if ! cmp -s $(TOP_WORK)/views.sha256.new $(TOP_WORK)/views.sha256; then \
+	    echo "top-views: partition views changed, top results removed"; \
+	    rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports; \
+	fi
+	mv $(TOP_WORK)/views.sha256.new $(TOP_WORK)/views.sha256
 
 # ============================================================================
 # Top level
