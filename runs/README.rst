@@ -30,6 +30,7 @@ top-cts-03     secy_top   tree (8)      -9.9         -0.031    +9.0       n/a   
 top-grt-03     secy_top   global (9)    -228.8       -9.3      -99.4      0         n/a     die 80,924
 top-cts-04     secy_top   tree (8)      -0.8         -0.001    +9.0       n/a       n/a     die 80,924
 port-route-05  secy_port  final (10)    -105.3       -19.87    -26.1      0         0       8,930 cells+macros, 58.7%
+top-grt-04     secy_top   global (11)   +2.6         0         +0.8       0         n/a     die 80,924
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -54,7 +55,10 @@ after the tree and its repair, both corners in one session, on views of the
 partition's clock-tree database of run port-route-05. (9) The global route of
 top-cts-03 without repair, read in sessions of one corner (setup at SS, hold
 at FF). (10) Sign-off's figures on a copy of the routed database finished
-without the route ECO, at commit 6f35485 (see the run's record).
+without the route ECO, at commit 6f35485 (see the run's record). (11) The
+global route of top-cts-04 with its repair and with M7 open over the
+partitions, read in sessions of one corner (setup at SS, hold at FF).
+Without the repair it read -145.7 ps and -18.5 ps.
 
 Hold is the worst at SS for the top-place runs and at FF for the others.
 The hold miss of port-place-03 is at an SRAM ``ce_in``, left to the repair

@@ -136,8 +136,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # ============================================================================
 
 # Less capacity is held back than on the platform's default (run
-# top-route-02).
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_adjust.tcl
+# top-route-02), and M7 is kept open over the partitions (run top-grt-04).
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_adjust.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_restore.tcl
 
 # ============================================================================
 # Final report and GDS
