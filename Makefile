@@ -24,16 +24,15 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # given here as well.
 TRACKS := $(CURDIR)/flow/common/tracks.tcl
 
-# The wire RC estimates are fitted to the extracted partition
-# (runs/rc-calibration.rst). The platform file sets SET_RC_TCL too.
+# Wire RC estimates fitted to the extracted partition
+# (runs/rc-calibration.rst), for the views and the own scripts
 PORT_RC := $(CURDIR)/flow/common/wire_rc.tcl
 
 PORT_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) \
     WORK_HOME=$(abspath $(PORT_WORK)) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
-    MAKE_TRACKS=$(TRACKS) \
-    SET_RC_TCL=$(PORT_RC)
+    MAKE_TRACKS=$(TRACKS)
 
 .PHONY: port-synth port-floorplan port-place port-early
 port-synth:

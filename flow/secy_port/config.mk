@@ -80,6 +80,10 @@ export PDN_TCL = $(PORT_FLOW)/pdn.tcl
 # Placement and routing layers
 # ============================================================================
 
+# Wire RC fitted to the extracted partition (runs/rc-calibration.rst). Every
+# stage reads it in place of the platform's estimates.
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.62

@@ -97,6 +97,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 # Placement and routing layers
 # ============================================================================
 
+# Wire RC fitted to the extracted partition (runs/rc-calibration.rst). Every
+# stage reads it in place of the platform's estimates.
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55

@@ -20,8 +20,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     PORT_SCAN_CHAINS=$(abspath $(PORT_RESULT))/scan_chains.txt \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
-    MAKE_TRACKS=$(TRACKS) \
-    SET_RC_TCL=$(PORT_RC)
+    MAKE_TRACKS=$(TRACKS)
 
 # ============================================================================
 # Partition views
