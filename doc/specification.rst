@@ -1171,17 +1171,26 @@ test=rules           Every rule of every port, each field alone and combined, ta
                      one-bit misses, disabling by a RULE_CTRL write and lowest-match priority.
                      Frames of 18 to 81 bytes (non-zero short length), SC table accesses under
                      full-rate traffic, events and EVENT_CLEAR on every bank, and arbitration on
-                     every bank under four-port contention.
+                     every bank under four-port contention. Four ports on one SA make every bank
+                     read a row in the cycle that writes it, and the array must return the old
+                     word (section 4).
 ===================  ==============================================================================
 
 The SRAM models take an optional stuck-at fault on one read data bit
 (``+sram_fault`` names a part of the instance path, ``+sram_fault_bit`` and
 ``+sram_fault_value`` the bit and its level), and are fault-free without it.
+They also keep counts that the benches read, by instance path. The
+single-port model counts its read and write cycles. The register file counts
+the reads of a row that is written at the same edge, and those that did not
+return the old word, which every run of ``secy_top_tb`` requires to be none.
 A second bench, ``secy_port_tb``, drives one partition at its own ports and
 acts as the PN store. Its ``handshake`` run checks ``bist_idle`` during SC
 table reads, bypass lookups and PN requests, and ``in_ready`` under
 ``bist_hold``. Its ``stuck_bit`` runs expect exactly the faulty SRAM's bit of
-``bist_fail`` (SCI table 01, SA table 10) and its clearing by ``rst_n``.
+``bist_fail`` (SCI table 01, SA table 10) and its clearing by ``rst_n``. Its
+``sc_reads`` run expects one read of each SC table for every frame, bypass
+frames included, one access of the addressed table for each ``_LO`` read and
+``_HI`` write, and no chip-enable cycle at any other time.
 
 10.2 Other checks
 -----------------

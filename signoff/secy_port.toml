@@ -49,7 +49,9 @@ model = ["model/sram/fakeregfile_128x64.sv"]
 # ============================================================================
 # The top's MBIST controller reads bist_idle only after a drain that outlasts
 # every lookup and PN request, so the handshake is tested at the partition's
-# own ports as well.
+# own ports as well. Reads of an SC table that no output uses are seen only
+# in the SRAM model's access count, which sc_reads compares per frame and
+# per configuration access.
 
 [[extra_bench]]
 top      = "secy_port_tb"
@@ -59,6 +61,7 @@ plusargs = [
     "+test=handshake",
     "+test=stuck_bit +sram_fault=u_sc_lookup.u_sci_table +sram_fault_bit=17 +sram_fault_value=1",
     "+test=stuck_bit +sram_fault=u_sc_lookup.u_sa_table +sram_fault_bit=50 +sram_fault_value=0",
+    "+test=sc_reads",
 ]
 
 # ============================================================================

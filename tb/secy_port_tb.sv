@@ -149,6 +149,8 @@ module secy_port_tb;
   localparam int         SC_INDEX           = 5;
   localparam logic [9:0] ADDR_SA_LO         = 10'h300 + 10'(2 * SC_INDEX);
   localparam logic [9:0] ADDR_SA_HI         = ADDR_SA_LO + 10'd1;
+  localparam logic [9:0] ADDR_SCI_LO        = 10'h200 + 10'(2 * SC_INDEX);
+  localparam logic [9:0] ADDR_SCI_HI        = ADDR_SCI_LO + 10'd1;
 
   // Current AN 1, SA 17 for AN 1, C and E set, offset 30
   localparam logic [9:0]  FLOW_SA     = 10'd17;
@@ -559,6 +561,162 @@ module secy_port_tb;
       fail($sformatf("bist_done %b bist_fail %b after rst_n, expected 0 00", bist_done, bist_fail));
   endtask
 
+  // ==========================================================================
+  // SC table accesses
+  // ==========================================================================
+  // The SRAM model counts each table's chip-enable cycles. Every frame,
+  // protected or bypass, reads each table exactly once, when its SC index
+  // addresses both SRAMs (edge 3 of the lookup). A _LO read or a _HI write
+  // reaches the addressed table once, and no other cycle enables either SRAM.
+  // No count is stated as such. It is derived from the lookup pipeline
+  // (Specification, sections 2.3 and 2.5) and the configuration bus
+  // (Interface, section 5).
+  int          table_slot   [2];
+  int unsigned reads_mark   [2];
+  int unsigned writes_mark  [2];
+
+  function automatic bit name_has(string name, string part);
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        found = 1'b1;
+    return found;
+  endfunction
+
+  function automatic void find_tables();
+    string parts [2];
+    parts = '{"u_sc_lookup.u_sci_table", "u_sc_lookup.u_sa_table"};
+    for (int t = 0; t < 2; t++) begin
+      table_slot[t] = -1;
+      for (int i = 0; (i < fakeram7_128x64_access::slots_used) && (i < fakeram7_128x64_access::SLOTS); i++)
+        if (name_has(fakeram7_128x64_access::slot_name[i], parts[t]))
+          table_slot[t] = i;
+      if (table_slot[t] < 0)
+        fail($sformatf("no SRAM model registered under %s", parts[t]));
+    end
+  endfunction
+
+  function automatic void mark_accesses();
+    for (int t = 0; t < 2; t++) begin
+      if (table_slot[t] < 0)
+        continue;
+      reads_mark[t]  = fakeram7_128x64_access::read_cycles[table_slot[t]];
+      writes_mark[t] = fakeram7_128x64_access::write_cycles[table_slot[t]];
+    end
+  endfunction
+
+  function automatic void expect_accesses(int sci_reads, int sci_writes, int sa_reads, int sa_writes, string what);
+    int    expected_reads  [2];
+    int    expected_writes [2];
+    string names [2];
+    int    reads;
+    int    writes;
+    expected_reads  = '{sci_reads, sa_reads};
+    expected_writes = '{sci_writes, sa_writes};
+    names           = '{"SCI table", "SA table"};
+    for (int t = 0; t < 2; t++) begin
+      if (table_slot[t] < 0)
+        continue;
+      reads  = int'(fakeram7_128x64_access::read_cycles[table_slot[t]] - reads_mark[t]);
+      writes = int'(fakeram7_128x64_access::write_cycles[table_slot[t]] - writes_mark[t]);
+      if ((reads != expected_reads[t]) || (writes != expected_writes[t]))
+        fail($sformatf("%s: %s read %0d and written %0d times, expected %0d and %0d", what, names[t], reads, writes,
+                       expected_reads[t], expected_writes[t]));
+    end
+    mark_accesses();
+  endfunction
+
+  task automatic wait_frames_out(int count, string what);
+    int waited;
+    waited = 0;
+    while ((frames_out < count) && (waited < 60)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (frames_out < count)
+      fail($sformatf("%0d of %0d frames left after %s", frames_out, count, what));
+    wait_idle(20, what);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic test_sc_reads();
+    logic [511:0] data;
+    logic [31:0]  read_data;
+    longint       accepted;
+    longint       taken;
+    int           sent;
+
+    // Quiet port
+    find_tables();
+    wait_idle(8, "reset");
+    mark_accesses();
+    repeat (40) @(posedge clk);
+    expect_accesses(0, 0, 0, 0, "idle port");
+    cfg_access(0, ADDR_PORT_INFO, '0, read_data, accepted);
+    cfg_write_word(ADDR_RULE0_CTRL, 32'h0);
+    wait_idle(8, "register accesses");
+    expect_accesses(0, 0, 0, 0, "register accesses");
+
+    // Staging writes and captured reads stay off the SRAMs
+    cfg_write_word(ADDR_SCI_LO, 32'h0123_4567);
+    wait_idle(8, "an SCI_LO write");
+    expect_accesses(0, 0, 0, 0, "SCI_LO write");
+    cfg_write_word(ADDR_SCI_HI, 32'h89AB_CDEF);
+    wait_idle(8, "an SCI_HI write");
+    expect_accesses(0, 1, 0, 0, "SCI_HI write");
+    cfg_write_word(ADDR_SA_LO, FLOW_WORD[31:0]);
+    cfg_write_word(ADDR_SA_HI, FLOW_WORD[63:32]);
+    wait_idle(8, "the SA word writes");
+    expect_accesses(0, 0, 0, 1, "SA_LO and SA_HI writes");
+    cfg_check(ADDR_SCI_LO, 32'h0123_4567, "SCI_LO");
+    wait_idle(8, "an SCI_LO read");
+    expect_accesses(1, 0, 0, 0, "SCI_LO read");
+    cfg_check(ADDR_SCI_HI, 32'h89AB_CDEF, "SCI_HI");
+    wait_idle(8, "an SCI_HI read");
+    expect_accesses(0, 0, 0, 0, "SCI_HI read");
+    cfg_check(ADDR_SA_LO, FLOW_WORD[31:0], "SA_LO");
+    cfg_check(ADDR_SA_HI, FLOW_WORD[63:32], "SA_HI");
+    wait_idle(8, "the SA word reads");
+    expect_accesses(0, 0, 1, 0, "SA_LO and SA_HI reads");
+
+    // Bypass frames one at a time
+    sent = 0;
+    for (int i = 0; i < 2; i++) begin
+      data = frame_beat(64);
+      offer_frame(data, 64);
+      wait_taken(taken);
+      sent++;
+      wait_frames_out(sent, "a bypass frame");
+      expect_accesses(1, 0, 1, 0, "bypass frame");
+    end
+
+    // Protected frames one at a time
+    cfg_write_word(ADDR_RULE0_CTRL, (32'(SC_INDEX) << 16) | 32'h1);
+    wait_idle(8, "a rule write");
+    expect_accesses(0, 0, 0, 0, "rule write");
+    for (int i = 0; i < 2; i++) begin
+      data = frame_beat(64);
+      offer_frame(data, 64);
+      wait_taken(taken);
+      sent++;
+      wait_frames_out(sent, "a protected frame");
+      expect_accesses(1, 0, 1, 0, "protected frame");
+    end
+
+    // Frames in close succession
+    for (int i = 0; i < 6; i++) begin
+      data = frame_beat(64);
+      offer_frame(data, 64);
+      wait_taken(taken);
+      sent++;
+    end
+    wait_frames_out(sent, "six frames in close succession");
+    expect_accesses(6, 0, 6, 0, "six frames in close succession");
+    repeat (40) @(posedge clk);
+    expect_accesses(0, 0, 0, 0, "idle port after traffic");
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -573,6 +731,7 @@ module secy_port_tb;
     case (test_name)
       "handshake": test_handshake();
       "stuck_bit": test_stuck_bit();
+      "sc_reads":  test_sc_reads();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (4) @(posedge clk);

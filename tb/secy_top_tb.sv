@@ -758,6 +758,69 @@ module secy_top_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // PN bank arrays
+  // --------------------------------------------------------------------------
+  // The register file model counts the reads that meet a write of their row
+  // at one edge, and those that did not return the old word. Fetches of one
+  // SA granted three cycles apart make such a read, which the forward table
+  // hides from the ports, so the array is watched through its model.
+  int bank_slot [BANKS];
+
+  function automatic void find_bank_slots();
+    string name;
+    int    position;
+    int    digits;
+    int    bank;
+    for (int b = 0; b < BANKS; b++)
+      bank_slot[b] = -1;
+    for (int i = 0; (i < fakeregfile_128x64_access::slots_used) && (i < fakeregfile_128x64_access::SLOTS); i++) begin
+      name     = fakeregfile_128x64_access::slot_name[i];
+      position = -1;
+      for (int c = 0; c + 6 <= name.len(); c++)
+        if ((position < 0) && (name.substr(c, c + 5) == "g_bank"))
+          position = c + 6;
+      if (position < 0)
+        continue;
+
+      // Netlists may escape the brackets of the generate index
+      while ((position < name.len()) && ((name[position] == "[") || (name[position] == "\\")))
+        position++;
+      bank   = 0;
+      digits = 0;
+      while ((position < name.len()) && (name[position] >= "0") && (name[position] <= "9")) begin
+        bank = 10 * bank + int'(name[position]) - int'("0");
+        position++;
+        digits++;
+      end
+      if ((digits > 0) && (bank < BANKS))
+        bank_slot[bank] = i;
+    end
+    for (int b = 0; b < BANKS; b++)
+      if (bank_slot[b] < 0)
+        fail($sformatf("bench: no register file model registered for PN bank %0d", b));
+  endfunction
+
+  function automatic int unsigned bank_same_edge(int b);
+    return (bank_slot[b] < 0) ? 0 : fakeregfile_128x64_access::same_edge_reads[bank_slot[b]];
+  endfunction
+
+  // A read of a row written at the same edge returns the old word
+  function automatic void check_bank_arrays();
+    int    slot;
+    string first;
+    for (int b = 0; b < BANKS; b++) begin
+      slot = bank_slot[b];
+      if ((slot < 0) || (fakeregfile_128x64_access::same_edge_misses[slot] == 0))
+        continue;
+      first = $sformatf("row %0d read %h, old word %h", fakeregfile_128x64_access::miss_row[slot],
+                        fakeregfile_128x64_access::miss_read[slot], fakeregfile_128x64_access::miss_old_word[slot]);
+      fail($sformatf("PN bank %0d: %0d of %0d reads of a row written at the same edge missed the old word, first %s",
+                     b, fakeregfile_128x64_access::same_edge_misses[slot], fakeregfile_128x64_access::same_edge_reads[slot],
+                     first));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Bench helpers
   // --------------------------------------------------------------------------
   // Kept in a class so that each is compiled once rather than copied into
@@ -2418,6 +2481,7 @@ module secy_top_tb;
     logic [63:0] last_pn[PORTS];
     int          gap;
     int          checked;
+    int unsigned same_edge;
     rules = int'(model.rules_count);
     env.configure_standard();
     apb_sync();
@@ -2498,6 +2562,7 @@ module secy_top_tb;
       for (int shared = 0; shared < 2; shared++) begin
         env.contention_setup(b, shared);
         apb_sync();
+        same_edge = bank_same_edge(b);
         trace_sa = 'h340 + b;
         trace_pn.delete();
         trace_port.delete();
@@ -2547,6 +2612,9 @@ module secy_top_tb;
           end
           if (checked < 20)
             fail($sformatf("bench: only %0d PNs of bank %0d's shared SA left in the grant-order window", checked, b));
+          if (bank_same_edge(b) == same_edge)
+            fail($sformatf("bench: no read met a write of its row in PN bank %0d while four ports shared an SA", b));
+          check_bank_arrays();
         end
         trace_sa = -1;
         if (shared)
@@ -2624,6 +2692,7 @@ module secy_top_tb;
       default:         watchdog_limit = 150000;
     endcase
     power_up();
+    find_bank_slots();
     read_port_info();
     case (test_name)
       "workload":      test_workload();
@@ -2642,6 +2711,7 @@ module secy_top_tb;
     endcase
     apb_sync();
     tap_sync();
+    check_bank_arrays();
     note($sformatf("%0d frames in, %0d out", first_beats[0] + first_beats[1] + first_beats[2] + first_beats[3],
                    frames_out[0] + frames_out[1] + frames_out[2] + frames_out[3]));
     finish_run();

@@ -2,6 +2,16 @@
 // fakeram7_128x64.sv : behavioural model of the single-port macro
 // ----------------------------------------------------------------------------
 
+// Read and write cycles of every instance, by its dotted path
+package fakeram7_128x64_access;
+  localparam int SLOTS = 32;
+
+  string       slot_name    [SLOTS];
+  int unsigned read_cycles  [SLOTS];
+  int unsigned write_cycles [SLOTS];
+  int          slots_used   = 0;
+endpackage
+
 module fakeram7_128x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -10,6 +20,8 @@ module fakeram7_128x64 (
   input  logic [63:0] wd_in,
   output logic [63:0] rd_out
 );
+
+  import fakeram7_128x64_access::*;
 
   logic [63:0] memory [128];
 
@@ -23,15 +35,21 @@ module fakeram7_128x64 (
   logic [63:0] fault_mask;
   logic [63:0] fault_word;
 
+  function automatic string dotted(string path);
+    string name;
+    name = path;
+    for (int i = 0; i < name.len(); i++)
+      if (name[i] == "/")
+        name[i] = ".";
+    return name;
+  endfunction
+
   // Icarus fails on a return from inside a loop, so the search runs to the end
   function automatic bit path_contains(string path, string part);
     string name;
     bit    found;
-    name  = path;
+    name  = dotted(path);
     found = 1'b0;
-    for (int i = 0; i < name.len(); i++)
-      if (name[i] == "/")
-        name[i] = ".";
     for (int i = 0; i + part.len() <= name.len(); i++)
       if (name.substr(i, i + part.len() - 1) == part)
         found = 1'b1;
@@ -53,6 +71,32 @@ module fakeram7_128x64 (
         fault_mask[bit_index] = 1'b1;
         fault_word[bit_index] = value;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access count
+  // ---------------------------------------------------------------------------
+  // The benches compare the chip-enable cycles of each SRAM with the accesses
+  // that the lookups and the configuration bus ask for.
+  int slot = -1;
+
+  initial begin
+    if (slots_used < SLOTS) begin
+      slot               = slots_used;
+      slot_name[slot]    = dotted($sformatf("%m"));
+      read_cycles[slot]  = 0;
+      write_cycles[slot] = 0;
+    end
+    slots_used++;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && (slot >= 0)) begin
+      if (we_in)
+        write_cycles[slot]++;
+      else
+        read_cycles[slot]++;
     end
   end
 
