@@ -6,7 +6,8 @@ module secy_beat_fifo #(
   parameter int DEPTH         = 14,
   parameter int SLOT_BITS     = 4,
   parameter int LOOKUP_CYCLES = 11,
-  parameter int LATENCY_LIMIT = 18
+  parameter int LATENCY_LIMIT = 18,
+  parameter int READ_COPIES   = 10
 ) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
@@ -22,10 +23,10 @@ module secy_beat_fifo #(
 
   // read side
   input  logic                 out_ready,
-  input  logic [2:0]           read_when_ready,
-  input  logic [2:0]           read_when_stalled,
-  input  logic [2:0]           hold_when_ready,
-  input  logic [2:0]           hold_when_stalled,
+  input  logic [READ_COPIES-1:0] read_when_ready,
+  input  logic [READ_COPIES-1:0] read_when_stalled,
+  input  logic [READ_COPIES-1:0] hold_when_ready,
+  input  logic [READ_COPIES-1:0] hold_when_stalled,
   output logic                 head_valid,
   output logic [511:0]         head_data,
   output logic                 head_sop,
@@ -136,11 +137,11 @@ module secy_beat_fifo #(
   localparam int SELECT_LOW  = DEPTH / 2;
   localparam int SELECT_HIGH = DEPTH - SELECT_LOW;
 
-  logic [2:0]             read_enable;
-  logic [2:0]             read_hold;
+  logic [READ_COPIES-1:0] read_enable;
+  logic [READ_COPIES-1:0] read_hold;
   logic [PTR_BITS:0]      read_pointer_next;
 
-  for (genvar k = 0; k < 3; k++) begin : g_read_enable
+  for (genvar k = 0; k < READ_COPIES; k++) begin : g_read_enable
     assign read_enable[k] = read_when_stalled[k] | (out_ready & read_when_ready[k]);
     assign read_hold[k]   = ~(hold_when_stalled[k] | (out_ready & hold_when_ready[k]));
   end
@@ -157,10 +158,10 @@ module secy_beat_fifo #(
     .value (read_pointer)
   );
 
-  // Each slice has its own copy of the select ring, loaded by the same
-  // enables, so each copy drives only its slice's multiplexer. All copies
-  // leave reset at the same value and take the same steps, so they are
-  // equal in every cycle.
+  // Each slice has its own copy of the select ring and of its enables, so
+  // each copy drives only its slice's multiplexer and out_ready meets 14
+  // flip-flops through each enable gate. All copies leave reset at the same
+  // value and take the same steps, so they are equal in every cycle.
   logic [SELECT_LOW-1:0]  select_low_copy  [SLICES];
   logic [SELECT_HIGH-1:0] select_high_copy [SLICES];
 
@@ -175,8 +176,8 @@ module secy_beat_fifo #(
       .WIDTH (SELECT_LOW)
     ) u_select_low (
       .clk   (clk),
-      .load  (read_enable[1]),
-      .hold  (read_hold[1]),
+      .load  (read_enable[1 + s]),
+      .hold  (read_hold[1 + s]),
       .next  (low_next),
       .value (select_low_copy[s])
     );
@@ -185,8 +186,8 @@ module secy_beat_fifo #(
       .WIDTH (SELECT_HIGH)
     ) u_select_high (
       .clk   (clk),
-      .load  (read_enable[2]),
-      .hold  (read_hold[2]),
+      .load  (read_enable[1 + s]),
+      .hold  (read_hold[1 + s]),
       .next  (high_next),
       .value (select_high_copy[s])
     );

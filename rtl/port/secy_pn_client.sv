@@ -33,6 +33,8 @@ module secy_pn_client #(
 
   // descriptor at the output pointer
   input  logic [SLOT_BITS-1:0] head_slot,
+  input  logic [(1 << SLOT_BITS)-1:0] head_select_lookup,
+  input  logic [(1 << SLOT_BITS)-1:0] head_select_response,
   output logic                 head_ready,
   output logic                 head_bypass,
   output logic                 head_exhausted,
@@ -283,7 +285,6 @@ module secy_pn_client #(
   // A response registered in this cycle is forwarded to the head, so the first
   // beat leaves one cycle after its PN arrives
   logic                     response_hit;
-  logic [SLOTS-1:0]         head_select;
   logic [LOOKUP_WORD-1:0]   head_lookup;
   logic [RESPONSE_WORD-1:0] head_response;
   logic                     head_done;
@@ -292,22 +293,16 @@ module secy_pn_client #(
   assign response_hit = response_valid & (response_slot == head_slot);
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      head_select[i] = (head_slot == SLOT_BITS'(i));
-    end
-  end
-
-  always_comb begin
     head_lookup   = '0;
     head_response = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      head_lookup   = head_lookup | ({LOOKUP_WORD{head_select[i]}} & slot_lookup[i]);
-      head_response = head_response | ({RESPONSE_WORD{head_select[i]}} & slot_response[i]);
+      head_lookup   = head_lookup | ({LOOKUP_WORD{head_select_lookup[i]}} & slot_lookup[i]);
+      head_response = head_response | ({RESPONSE_WORD{head_select_response[i]}} & slot_response[i]);
     end
   end
 
-  assign head_done    = |(head_select & slot_done);
-  assign head_pn_done = |(head_select & slot_pn_done);
+  assign head_done    = |(head_select_lookup & slot_done);
+  assign head_pn_done = |(head_select_response & slot_pn_done);
 
   assign {head_bypass, head_sa, head_offset, head_tci, head_length,
           head_insert16, head_sci_enable, head_sci} = head_lookup;

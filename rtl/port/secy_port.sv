@@ -64,6 +64,7 @@ module secy_port #(
   localparam int FIFO_DEPTH    = 14;
   localparam int LOOKUP_CYCLES = 11;
   localparam int LATENCY_LIMIT = 18;
+  localparam int READ_COPIES   = 10;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
@@ -305,6 +306,8 @@ module secy_port #(
   // ---------------------------------------------------------------------------
 
   logic [SLOT_BITS-1:0] head_slot;
+  logic [(1 << SLOT_BITS)-1:0] head_select_lookup;
+  logic [(1 << SLOT_BITS)-1:0] head_select_response;
   logic [SLOT_BITS:0]   release_pointer;
   logic                 head_ready;
   logic                 head_bypass;
@@ -342,7 +345,9 @@ module secy_port #(
     .pn_rsp_valid       (pn_rsp_valid),
     .pn_rsp_pn          (pn_rsp_pn),
     .pn_rsp_exhausted   (pn_rsp_exhausted),
-    .head_slot          (head_slot),
+    .head_slot            (head_slot),
+    .head_select_lookup   (head_select_lookup),
+    .head_select_response (head_select_response),
     .head_ready         (head_ready),
     .head_bypass        (head_bypass),
     .head_exhausted     (head_exhausted),
@@ -362,10 +367,10 @@ module secy_port #(
   // Beat buffer and admission
   // ---------------------------------------------------------------------------
 
-  logic [2:0]   read_when_ready;
-  logic [2:0]   read_when_stalled;
-  logic [2:0]   hold_when_ready;
-  logic [2:0]   hold_when_stalled;
+  logic [READ_COPIES-1:0] read_when_ready;
+  logic [READ_COPIES-1:0] read_when_stalled;
+  logic [READ_COPIES-1:0] hold_when_ready;
+  logic [READ_COPIES-1:0] hold_when_stalled;
   logic         fifo_head_valid;
   logic [511:0] fifo_head_data;
   logic         fifo_head_sop;
@@ -378,7 +383,8 @@ module secy_port #(
     .DEPTH         (FIFO_DEPTH),
     .SLOT_BITS     (SLOT_BITS),
     .LOOKUP_CYCLES (LOOKUP_CYCLES),
-    .LATENCY_LIMIT (LATENCY_LIMIT)
+    .LATENCY_LIMIT (LATENCY_LIMIT),
+    .READ_COPIES   (READ_COPIES)
   ) u_beat_fifo (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
@@ -430,7 +436,8 @@ module secy_port #(
   logic         sent_bypass;
 
   secy_tag_builder #(
-    .SLOT_BITS (SLOT_BITS)
+    .SLOT_BITS   (SLOT_BITS),
+    .READ_COPIES (READ_COPIES)
   ) u_tag_builder (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
@@ -445,8 +452,10 @@ module secy_port #(
     .read_when_stalled (read_when_stalled),
     .hold_when_ready   (hold_when_ready),
     .hold_when_stalled (hold_when_stalled),
-    .head_slot         (head_slot),
-    .release_pointer   (release_pointer),
+    .head_slot            (head_slot),
+    .release_pointer      (release_pointer),
+    .head_select_lookup   (head_select_lookup),
+    .head_select_response (head_select_response),
     .head_ready        (head_ready),
     .head_bypass       (head_bypass),
     .head_exhausted    (head_exhausted),

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module secy_tag_builder #(
-  parameter int SLOT_BITS = 4
+  parameter int SLOT_BITS   = 4,
+  parameter int READ_COPIES = 10
 ) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
@@ -18,14 +19,16 @@ module secy_tag_builder #(
   input  logic                 head_sop,
   input  logic                 head_eop,
   input  logic [6:0]           head_bytes,
-  output logic [2:0]           read_when_ready,
-  output logic [2:0]           read_when_stalled,
-  output logic [2:0]           hold_when_ready,
-  output logic [2:0]           hold_when_stalled,
+  output logic [READ_COPIES-1:0] read_when_ready,
+  output logic [READ_COPIES-1:0] read_when_stalled,
+  output logic [READ_COPIES-1:0] hold_when_ready,
+  output logic [READ_COPIES-1:0] hold_when_stalled,
 
   // descriptor at the head slot
   output logic [SLOT_BITS-1:0] head_slot,
   output logic [SLOT_BITS:0]   release_pointer,
+  output logic [(1 << SLOT_BITS)-1:0] head_select_lookup,
+  output logic [(1 << SLOT_BITS)-1:0] head_select_response,
   input  logic                 head_ready,
   input  logic                 head_bypass,
   input  logic                 head_exhausted,
@@ -86,7 +89,6 @@ module secy_tag_builder #(
   localparam int SHIFT_GROUP = CARRY_LANES;
   localparam int FRAME_GROUP = CARRY_LANES + 1;
   localparam int READ_GROUP  = CARRY_LANES + 2;
-  localparam int READ_COPIES = 3;
   localparam int HOLD_GROUP  = READ_GROUP + READ_COPIES;
   localparam int GROUPS      = HOLD_GROUP + READ_COPIES;
 
@@ -136,18 +138,28 @@ module secy_tag_builder #(
     .gated_clk   (frame_clk)
   );
 
+  // The head slot is also kept one-hot, in one copy for the descriptor
+  // multiplexer and one for the PN multiplexer, so that no decoder stands
+  // between the pointer and the SecTAG bytes. Both copies step with the
+  // pointer's low bits.
+  localparam int SLOTS = 1 << SLOT_BITS;
+
   always_ff @(posedge frame_clk) begin
     if (!rst_sync_n) begin
-      extra_pending   <= 1'b0;
-      dropping        <= 1'b0;
-      release_pointer <= '0;
+      extra_pending        <= 1'b0;
+      dropping             <= 1'b0;
+      release_pointer      <= '0;
+      head_select_lookup   <= SLOTS'(1);
+      head_select_response <= SLOTS'(1);
     end else if (extra_pending) begin
       extra_pending <= 1'b0;
     end else if (consume) begin
       extra_pending <= overflow & ~drop_beat;
       dropping      <= drop_beat & ~head_eop;
       if (head_sop) begin
-        release_pointer <= release_pointer + 1'b1;
+        release_pointer      <= release_pointer + 1'b1;
+        head_select_lookup   <= {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]};
+        head_select_response <= {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]};
       end
     end
   end
