@@ -148,12 +148,51 @@ foreach copy $copies {
     }
 }
 
-# Drivers without parasitics, for the log; unloaded nets and ports are among them.
+# Drivers without parasitics
+# Every driver whose net reaches a load must be annotated. An output that
+# drives no load (the clock tree's dummy loads) has nothing to annotate and
+# is counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
-foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
-    puts "flat_sta: $line"
+report_parasitic_annotation -report_unannotated
+set annotation [split [string trim [sta::redirect_string_end]] "\n"]
+set counts {}
+foreach line $annotation {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+        dict set counts $kind $count
+    }
 }
+if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]} {
+    stop "parasitics annotation" "report_parasitic_annotation gave no driver counts"
+}
+set open_outputs 0
+set missing {}
+set section ""
+foreach line $annotation {
+    if {[regexp {^Found \d+ (.*) drivers\.$} $line -> section]} {
+        continue
+    }
+    if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    set loads {}
+    if {[llength $net]} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+    }
+    if {[llength $pins] && [llength $loads] == 0} {
+        incr open_outputs
+    } else {
+        lappend missing $name
+    }
+}
+set partial [dict get $counts "partially unannotated"]
+result "parasitics annotation" [expr {[llength $missing] == 0 && $partial == 0}] \
+    "[llength $missing] drivers of a net without parasitics ([join [lrange $missing 0 9] {, }]), $partial partially annotated, $open_outputs outputs without a load"
 
 # ============================================================================
 # Constraints
