@@ -63,8 +63,11 @@ port-cts:
 port-grt:
 	$(PORT_LATE_FLOW) grt
 
+# The router writes its violations after every iteration, so that those of
+# the first iterations can be read by kind and place.
 port-route:
-	$(PORT_LATE_FLOW) route
+	$(PORT_LATE_FLOW) route \
+	    DETAILED_ROUTE_ARGS="-droute_end_iter 30 -verbose 1 -drc_report_iter_step 1"
 
 port-final:
 	$(PORT_LATE_FLOW) finish

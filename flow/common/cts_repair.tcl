@@ -90,6 +90,14 @@ if {[llength $partitions]} {
     estimate_parasitics -placement
 }
 
+# Ungated registers against gated ones, in the partition only
+if {![llength $partitions]} {
+    source $::env(FLOW_COMMON)/register_balance.tcl
+    uplevel #0 [list source $::env(FLOW_SDC_FILE)]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

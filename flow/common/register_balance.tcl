@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# register_balance.tcl : ungated registers against gated ones
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the register tree (the net clk_regs) against the
+# clock gates' subtrees with delay buffers ahead of its root. In run
+# port-route-07 the ungated registers came out 14 ps later than the gated
+# ones on average, and the port registers, all ungated, up to 57 ps after
+# the mean that the port budgets count from. Delay buffers come out of or go
+# in ahead of the root until the two means are within half a buffer's delay.
+# Times are at the slow corner, read with the constraints already loaded.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc behind_clock_gate {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+        if {$input eq ""} {
+            return 0
+        }
+        set net [get_nets -of_objects $input]
+    }
+    return 0
+}
+
+set gated_pins {}
+set ungated_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    if {[behind_clock_gate $pin]} {
+        lappend gated_pins $pin
+    } else {
+        lappend ungated_pins $pin
+    }
+}
+if {![llength $gated_pins] || ![llength $ungated_pins]} {
+    error "register_balance.tcl: [llength $gated_pins] gated and [llength $ungated_pins] ungated registers"
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_difference {gated_pins ungated_pins} {
+    set gated [mean_arrival $gated_pins]
+    set ungated [mean_arrival $ungated_pins]
+    puts [format "register_balance.tcl: gated %d registers at %.1f ps, ungated %d at %.1f ps" \
+        [llength $gated_pins] $gated [llength $ungated_pins] $ungated]
+    return [expr {$ungated - $gated}]
+}
+
+set regs_net [$block findNet clk_regs]
+if {$regs_net eq "NULL"} {
+    error "register_balance.tcl: no register tree net clk_regs"
+}
+set regs_root [[$regs_net getFirstOutput] getInst]
+lassign [$regs_root getLocation] root_x root_y
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+
+estimate_parasitics -placement
+set difference [register_difference $gated_pins $ungated_pins]
+
+# Ungated late: the tree builder's delay buffers come out one at a time
+set removed 0
+while {$difference > 12.0} {
+    set driver [[[[$regs_root findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match delaybuf_* [$driver getName]]} {
+        puts "register_balance.tcl: no delay buffer left ahead of [$regs_root getName]"
+        break
+    }
+    remove_buffers [$driver getName]
+    incr removed
+    estimate_parasitics -placement
+    set difference [register_difference $gated_pins $ungated_pins]
+}
+
+# Ungated early: delay buffers ahead of the root
+set added 0
+while {$difference < -12.0} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins [$regs_root getName]/A]] \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+        -buffer_name "register_balance_$added" -net_name "register_balance_$added"
+    incr added
+    estimate_parasitics -placement
+    set difference [register_difference $gated_pins $ungated_pins]
+    if {$added > 10} {
+        error "register_balance.tcl: still [format %.1f $difference] ps apart after 10 buffers"
+    }
+}
+puts "register_balance.tcl: $removed delay buffers removed and $added added ahead of\
+    [$regs_root getName], ungated registers [format %+.1f $difference] ps from the gated"
