@@ -118,6 +118,10 @@ confidentiality offset and the clear-VLAN flag. The SCI table word gives the
 64-bit SCI. The SA index of the current AN is sent as the PN request. The word
 layouts are given in the Interface document, section 6.
 
+Each frame, bypass frames included, reads each SC table exactly once. A
+configuration access reads or writes only the table that it addresses, once.
+In every other cycle both SRAMs' chip enables are low.
+
 2.4 SecTAG insertion
 --------------------
 
@@ -555,7 +559,11 @@ delay, as given by the partition's timing model, is balanced by the top's tree.
 ``pclk`` and ``tck`` reach only the band. The beat FIFO entries, the
 descriptor queue slots and the rule registers are clock gated
 (``secy_clock_gate``), so only the written registers are clocked. Every clock
-gate takes ``scan_en`` on its test enable.
+gate takes ``scan_en`` on its test enable. The beat FIFO keeps each entry in
+nine slices (eight of 64 data bits and one of sideband), each with its own
+clock gate of at most 64 flip-flops, so the partition has 219 gates, none
+with more than 64 registers. Before the tree is built, each gate is moved to
+the middle of the flip-flops that it clocks.
 
 The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
 The SRAM clock pins are taken off the clock net before the tree is built and
@@ -563,6 +571,14 @@ joined afterwards to the nearest ungated leaf, so that each SRAM is clocked
 with the registers around it rather than on an early macro tree. A lockup
 latch that follows a partition's scan segment is joined to the net at that
 partition's ``clk`` pin in the same way.
+
+In the partition, the tree builder hangs the clock gates on one branch and
+the ungated registers on another (the net ``clk_regs``), and balances the two
+with delay buffers ahead of the register branch. Those buffers are then taken
+out or added until the mean arrival of the ungated registers lies within
+12 ps of that of the gated ones at SS (``flow/common/register_balance.tcl``).
+Every port register is ungated, and sign-off holds port registers within
+30 ps of the mean arrival of all registers.
 
 At the top, the tree builder puts the four partition pins on a macro tree
 of their own. Each pin then gets a buffer beside it, which also clocks the
@@ -792,30 +808,37 @@ alone does not stop a run. A new run needs the command cleared and set again.
 -------------
 
 The partition is a rectangle with its long axis west to east, along the data.
-Its core area was planned from the expected content and the 54% utilization
-(cells, taps and macros over the core), as listed below.
+Its size is set by the frozen RTL at ``RULES`` = 12, whose 13,551 scan
+flip-flops take 59% of the placed cell and macro area. The table lists the
+content of the placed partition of run port-route-07.
 
 ==============================================  ===========  ===========
-Planned content                                 Count        Area (um2)
+Placed content (run port-route-07)              Count        Area (um2)
 ==============================================  ===========  ===========
-Scan flip-flops, SDFHx1 (1.350 x 0.270 um)      10,000       3,645
-Other cells, mean 0.118 um2                     15,000       1,765
-Reserve for two added stages, 2 x 521 flops     1,042        380
-Taps, TAPCELL (0.108 x 0.270 um), 25 um step    about 2,000  59
-SRAM fakeram7_128x64 (16.72 x 21.60 um)         2            722
-Total                                                        6,571
-Core needed at 54%                                           12,168
+Scan flip-flops, SDFHx1 (1.350 x 0.270 um)      13,551       4,939
+Logic cells                                     14,971       1,823
+Buffers and inverters                           12,512       753
+Clock gates, ICGx1                              219          58
+Taps                                            2,089        61
+SRAM fakeram7_128x64                            2            722
+Total                                           43,344       8,356
 ==============================================  ===========  ===========
 
-The plan's core was 156.006 um by 78.03 um. The first synthesis held 13,685
-flip-flops at ``RULES`` = 16, the beat FIFO (7,294) and the descriptor queue
-(about 2,600) taking most of the difference, so the outline was set from the
-first placement (run port-place-01). The core as built is 3,240 sites by 324
-rows (174.96 um by 87.48 um, 15,305 um2), and with a ring of 1.08 um for the
-pins the outline is 177.12 um by 89.64 um. Run port-place-02 placed 37,472
-instances at 53.0% (53.9% at ``RULES`` = 16 in run port-place-01). The
-placed design leaves about 150 um2 below 54%, less than the 190 um2 of one
-added stage.
+The core is sized for the final design, not for the placed one. The clock
+tree, its hold repair and the repair after routing added 5.5 points of
+utilization in run port-route-05, whose sign-off cell and macro area was
+8,989 um2. At the specification's 54%, that area needs a core of
+16,646 um2, which at 2:1 is 3,378 sites by 338 rows (182.412 um by 91.26 um,
+16,647 um2). With a ring of 1.08 um for the pins the outline is 184.572 um
+by 93.42 um (17,243 um2). The placed design of run port-route-07 fills 50.2%
+of it, which leaves the growth room, and the floorplan check holds the placed
+design between 48% and 54%.
+
+The plan had estimated 10,000 flip-flops and 15,000 other cells (6,571 um2
+with the SRAMs, a core of 12,168 um2). The beat FIFO (14 entries of 521 bits,
+7,294 flip-flops with their read selects) and the descriptor queue (about
+2,600) make most of the difference. No function was cut to meet the
+estimate.
 
 The input register and rule logic sit at the west edge, the beat FIFO in the
 middle, and the SecTAG builder and output register at the east edge. The two
@@ -827,18 +850,18 @@ via stacks across their M4 escape routes.
 
 The frame ports take the west and east edges on M4 and M6, in bit order, so
 that each byte lane runs straight across. Both layers run horizontally in the
-kit, M4 at a track pitch of 0.048 um and M6 at 0.064 um, which gives an
-89.64 um edge 1,867 M4 and 1,400 M6 tracks. The pins are spread evenly over
+kit, M4 at a track pitch of 0.048 um and M6 at 0.064 um, which gives a
+93.42 um edge 1,946 M4 and 1,459 M6 tracks. The pins are spread evenly over
 98% of the edge, alternating between M4 and M6 in pin order, and each is moved
 to the nearest track of its layer. The pin plan is listed below.
 
 =====  =====  ======================================  ===========  ======================
 Edge   Pins   Order, south to north                   Pin spacing  Same-layer spacing
 =====  =====  ======================================  ===========  ======================
-West   523    ``in_data[255:0]``, 11 sideband,        0.168 um     0.337 um (7.0 M4 or
-              ``in_data[511:256]``                                 5.3 M6 tracks)
-East   605    ``out_data[255:0]``, 93 sideband        0.145 um     0.291 um (6.1 M4 or
-              and descriptor, ``out_data[511:256]``                4.5 M6 tracks)
+West   523    ``in_data[255:0]``, 11 sideband,        0.175 um     0.350 um (7.3 M4 or
+              ``in_data[511:256]``                                 5.5 M6 tracks)
+East   605    ``out_data[255:0]``, 93 sideband        0.151 um     0.303 um (6.3 M4 or
+              and descriptor, ``out_data[511:256]``                4.7 M6 tracks)
 =====  =====  ======================================  ===========  ======================
 
 After rounding to a track, two pins on one layer are at least 6 M4 tracks
@@ -847,7 +870,7 @@ both edges fit with room to spare. The sideband and descriptor sit between
 the two halves of the data bus, nearest to the registers that they enable, so
 the ``out_ready`` tree reaches both ends of the output register equally.
 
-The north edge (177.12 um) carries 198 pins on M5, in groups from west to
+The north edge (184.572 um) carries 198 pins on M5, in groups from west to
 east: the configuration bus (78) over the rules, MBIST (6) and the PN request
 (12) beside the SRAMs, clock, reset, ``scan_en`` and ``test_mode`` at the
 middle, the PN response (66) towards the SecTAG builder, and scan (32 with
@@ -880,21 +903,24 @@ ports 2 and 3 are mirrored (MX) above it, so every north edge faces the band.
    south  +------------------------------------------+
 
 The die size follows from the partition outline, the band and the margins,
-as listed below. The built figures are those of run top-place-01.
+as listed below. The built figures are those of the top's floorplan at
+commit 9f8e90d and later.
 
 =============================================  ==========  ==========
 Dimension                                      Planned     Built
 =============================================  ==========  ==========
-Partition outline width                        158.166 um  177.12 um
+Partition outline width                        158.166 um  184.572 um
 West and east margins                          2 x 5.994   2 x 6.048
-Die width                                      170.154 um  189.216 um
-Partitions, 4 x outline height                 320.76 um   358.56 um
-PN band                                        54.0 um     54.02 um
+Die width                                      170.154 um  196.668 um
+Partitions, 4 x outline height                 320.76 um   373.68 um
+PN band                                        54.0 um     54.0 um
 Channels between the copies, 2 x 5.4 um        10.8 um     10.8 um
-South and north margins                        2 x 2.16    2.112 and 2.184
-Die height                                     389.88 um   427.68 um
-Die area                                       66,339 um2  80,925 um2
+South and north margins                        2 x 2.16    2.16 nominal
+Die height                                     389.88 um   442.8 um
+Die area                                       66,339 um2  87,085 um2
 =============================================  ==========  ==========
+
+The die is 3,642 sites by 1,640 rows, within the outline goal of 87,100 um2.
 
 Every channel and margin is at most 10 um. The south and north margins differ
 because each copy is moved to the nearest multiple of the M4 and M6 track
@@ -925,23 +951,33 @@ them flip-flops and 4,724 port buffers in the margins and channels.
 --------
 
 Each partition has M1 and M2 follow-pin rails, M5 and M6 straps at a pitch of
-5.4 um, and its supply pins on M6. The top's M7 straps cross the partitions'
-M6 pins and drop vias onto each. The top carries the supply on straps of
-1.6 um on M8 and M9, VDD and VSS alternating 5.4 um apart, so each rail has one
-strap every 10.8 um on each layer. M7 straps of 0.544 um follow the same pitch.
-Bumps form a 50 um array over the block, VDD and VSS in a checkerboard, so each
-rail's bumps are 70.7 um apart and each bump feeds 5,000 um2. Sign-off feeds
-each rail at the M9 strap points under its bumps' 16 um pads. The partition's
-own sign-off run feeds each rail where the top's M7 straps of that rail cross
-its M6 straps, every 10.8 um (VDD at x = 2.052 + 10.8 k and VSS at
-x = 7.452 + 10.8 k in the partition's frame).
+5.4 um, and its supply pins on M6. Over each SRAM, M5 strap pairs of 0.216 um
+at a pitch of 1.35 um, one pair astride the macro's middle, replace the core's
+M5 and connect to its M4 supply bars and to the M6 straps above. Two more M6
+pairs cross the SRAM band between the regular ones, the upper just inside the
+north edge. The top's M7 straps cross the partitions' M6 pins and drop vias
+onto each.
+
+The top carries the supply on straps of 1.6 um on M8 and M9, VDD and VSS
+alternating 2.7 um apart, so each rail has one strap every 5.4 um on each
+layer (1.1 um between neighbours, where wide straps need 1.0 um). M7 straps
+of 0.544 um run every 10.8 um for each rail. Over each PN bank, M5 pairs at
+1.35 um and M7 pairs at 2.7 um replace the core's M5 and M7.
+
+Bumps form a 50 um array over the block, VDD and VSS in a checkerboard, so
+each rail's bumps are 70.7 um apart and each bump feeds 5,000 um2. Sign-off
+feeds each rail at the M9 strap points under its bumps' 16 um pads. The
+partition's own sign-off run feeds each rail where the top's M7 straps of
+that rail cross its M6 straps, every 10.8 um (VDD at x = 2.052 + 10.8 k and
+VSS at x = 7.452 + 10.8 k in the partition's frame). Both sets of feed points
+are generated from the layout (``make power-sources``).
 
 OpenSTA's power report on the placed partition of run port-route-05 gives
-3.09 mW for each SRAM from its Liberty view, most of it clock-pin power, and
-the sign-off limits add 2 mW to each on top. Sign-off therefore counts about
-5.09 mW for each SRAM, where the requirement counts 2 mW, and this puts about
-12 times the logic's current density under each SRAM. The partition's grid
-is judged against the sign-off count.
+3.09 mW for each SRAM from its Liberty view, most of it clock-pin power.
+Sign-off adds the specification's 2 mW to each SRAM's Liberty power, so every
+SRAM counts at least 2 mW, an idle one included, and an active one more
+(about 5.09 mW for an SC table and 8.05 mW for a PN bank). The IR figures are
+therefore conservative against the requirement's count of 2 mW for each SRAM.
 
 8.2 IR drop split
 -----------------
@@ -1002,11 +1038,17 @@ The drop from the feed to the edge of the disc is::
 A drop of 10.5 mV allows ``rho p / w`` up to 3.58 ohm/sq, which at
 ``p`` = 10.8 um needs ``w`` of at least 1.21 um. The straps are planned at
 1.6 um on both M8 and M9, within the layers' maximum width of 2.0 um, which
-gives 2.7 ohm/sq and a drop of 7.9 mV (1.13%). The gap between a VDD and a VSS
-strap is then 3.8 um, above the 1.0 um that the rules ask for wide straps. The
+gives 2.7 ohm/sq and a drop of 7.9 mV (1.13%). The
 remaining 0.37% of the top's share covers the die edges, where the disc model
-is optimistic. The sign-off IR check on the routed top is the judge of the
-figure.
+is optimistic.
+
+The first whole sign-off run of the top (commit fd74a4f) read 4.91% on VDD,
+at the PN banks, where sign-off's count of each SRAM (section 8.1) puts a
+current density several times the logic's. The built grid therefore halves
+the strap pitch to 5.4 um for each rail, which gives 1.35 ohm/sq and 4.0 mV
+(0.57%) in the model above, and adds the M5 and M7 pairs over the banks. A
+PDNSim study on the placed top read 1.77% with this grid. The sign-off IR
+check on the routed top is the judge of the figure.
 
 9. Timing Budgets
 =================
