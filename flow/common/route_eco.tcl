@@ -161,10 +161,14 @@ puts "route_eco.tcl: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    error "route_eco.tcl: $violations routing violations after the repair"
+# The router takes up every net again, even when none lost its wires, so it
+# runs only when the repair changed something.
+if {$rerouted > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "route_eco.tcl: $violations routing violations after the repair"
+    }
 }
 
 # Changed nets carry the repair's placement estimate until the final
