@@ -105,3 +105,39 @@ while {$difference < -12.0} {
 }
 puts "register_balance.tcl: $removed delay buffers removed and $added added ahead of\
     [$regs_root getName], ungated registers [format %+.1f $difference] ps from the gated"
+
+# ============================================================================
+# Beat FIFO select copies
+# ============================================================================
+
+# The select copies take out_ready, which arrives 630 ps into the cycle,
+# while the paths that they launch into the output register had 219 ps to
+# spare (run port-route-08, after the balance above). Each copy's flip-flops
+# are clocked through two buffers of their own after their leaf, about 70 ps
+# later than before.
+set skew_cell BUFx4f_ASAP7_75t_L
+set skewed 0
+set by_net [dict create]
+foreach pin [get_pins -quiet {u_beat_fifo/g_select*/value*/CLK}] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+if {![dict size $by_net]} {
+    error "register_balance.tcl: no beat FIFO select flip-flops found"
+}
+dict for {net pins} $by_net {
+    set first [get_cells -of_objects [lindex $pins 0]]
+    lassign [[sta::sta_to_db_inst $first] getLocation] x y
+    foreach stage {a b} {
+        insert_buffer -buffer_cell $skew_cell -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name "select_skew_${skewed}_$stage" -net_name "select_skew_${skewed}_$stage"
+    }
+    incr skewed
+}
+estimate_parasitics -placement
+set late {}
+foreach pin [get_pins {u_beat_fifo/g_select*/value*/CLK}] {
+    lappend late [get_property $pin arrival_max_rise]
+}
+puts [format "register_balance.tcl: %d select flip-flops behind %d buffer pairs, clocked %.1f to %.1f ps" \
+    [llength $late] $skewed [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
