@@ -17,6 +17,19 @@ module secy_port_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Reset as seen at the ports
+  // The two synchronizer stages and the output register put three edges
+  // between rst_n and a known output. From a random start the outputs before
+  // then are the start state, so no monitor counts them.
+  logic [2:0] rst_history = 3'b111;
+  bit         reset_acted = 0;
+
+  always @(posedge clk) begin
+    rst_history <= {rst_history[1:0], rst_n};
+    if (rst_history == 3'b000)
+      reset_acted <= 1'b1;
+  end
+
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
@@ -202,7 +215,7 @@ module secy_port_tb;
   int          frames_out = 0;
 
   always @(posedge clk) begin
-    if (out_valid && out_ready) begin
+    if (reset_acted && out_valid && out_ready) begin
       if (out_sop) begin
         frame_bytes.delete();
         seen_bypass = out_bypass;
@@ -216,6 +229,20 @@ module secy_port_tb;
         seen_bytes = frame_bytes;
         frames_out++;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ports closed in reset
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (rst_history == 3'b000) begin
+      if (in_ready)
+        fail("in_ready high while rst_n is asserted");
+      if (cfg_ready)
+        fail("cfg_ready high while rst_n is asserted");
+      if (out_valid)
+        fail("out_valid high while rst_n is asserted");
     end
   end
 
