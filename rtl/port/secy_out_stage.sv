@@ -103,11 +103,12 @@ module secy_out_stage (
     end
   end
 
-  // out_sop and out_eop are cleared by the reset, so that they are known
-  // while out_valid is low after reset: a cipher may sample them then.
+  // out_sop and out_eop are cleared by the reset and load only with a beat,
+  // so that they are known while out_valid is low: a cipher may sample them
+  // then. The idle register would otherwise load the unwritten FIFO head.
   always_ff @(posedge clk) begin
-    out_sop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit_sop) | (group_hold[SIDEBAND_GROUP] & out_sop));
-    out_eop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit_eop) | (group_hold[SIDEBAND_GROUP] & out_eop));
+    out_sop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit & emit_sop) | (group_hold[SIDEBAND_GROUP] & out_sop));
+    out_eop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit & emit_eop) | (group_hold[SIDEBAND_GROUP] & out_eop));
     out_bytes <= ({7{group_load[SIDEBAND_GROUP]}} & emit_bytes) | ({7{group_hold[SIDEBAND_GROUP]}} & out_bytes);
   end
 
