@@ -561,7 +561,7 @@ descriptor queue slots and the rule registers are clock gated
 (``secy_clock_gate``), so only the written registers are clocked. Every clock
 gate takes ``scan_en`` on its test enable. The beat FIFO keeps each entry in
 nine slices (eight of 64 data bits and one of sideband), each with its own
-clock gate of at most 64 flip-flops, so the partition has 219 gates, none
+clock gate of at most 64 flip-flops, so the partition has 218 gates, none
 with more than 64 registers. Before the tree is built, each gate is moved to
 the middle of the flip-flops that it clocks.
 

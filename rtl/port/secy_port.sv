@@ -441,7 +441,6 @@ module secy_port #(
   ) u_tag_builder (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
-    .scan_en           (scan_en),
     .out_ready         (out_ready),
     .head_valid        (fifo_head_valid),
     .head_data         (fifo_head_data),

@@ -8,7 +8,6 @@ module secy_tag_builder #(
 ) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
-  input  logic                 scan_en,
 
   // cipher-side ready, late in the cycle
   input  logic                 out_ready,
@@ -127,39 +126,33 @@ module secy_tag_builder #(
     assign hold_when_stalled[k] = ~rst_sync_n | (consume & output_empty[HOLD_GROUP + k]);
   end
 
-  // Frame state with a reset is clock gated, so out_ready reaches only the
-  // gate's enable and the reset loads through it
-  logic frame_clk;
-
-  secy_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (group_load[FRAME_GROUP]),
-    .test_enable (scan_en),
-    .gated_clk   (frame_clk)
-  );
-
+  // Frame state loads through its group's enable, which takes the reset in.
+  // It was clock gated before, and the gate's clock, ahead of the registers'
+  // by the gate and its subtree, left out_ready 16 ps short at its enable.
   // The head slot is also kept one-hot, in one copy for the descriptor
   // multiplexer and one for the PN multiplexer, so that no decoder stands
   // between the pointer and the SecTAG bytes. Both copies step with the
   // pointer's low bits.
   localparam int SLOTS = 1 << SLOT_BITS;
 
-  always_ff @(posedge frame_clk) begin
-    if (!rst_sync_n) begin
-      extra_pending        <= 1'b0;
-      dropping             <= 1'b0;
-      release_pointer      <= '0;
-      head_select_lookup   <= SLOTS'(1);
-      head_select_response <= SLOTS'(1);
-    end else if (extra_pending) begin
-      extra_pending <= 1'b0;
-    end else if (consume) begin
-      extra_pending <= overflow & ~drop_beat;
-      dropping      <= drop_beat & ~head_eop;
-      if (head_sop) begin
-        release_pointer      <= release_pointer + 1'b1;
-        head_select_lookup   <= {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]};
-        head_select_response <= {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]};
+  always_ff @(posedge clk) begin
+    if (group_load[FRAME_GROUP]) begin
+      if (!rst_sync_n) begin
+        extra_pending        <= 1'b0;
+        dropping             <= 1'b0;
+        release_pointer      <= '0;
+        head_select_lookup   <= SLOTS'(1);
+        head_select_response <= SLOTS'(1);
+      end else if (extra_pending) begin
+        extra_pending <= 1'b0;
+      end else if (consume) begin
+        extra_pending <= overflow & ~drop_beat;
+        dropping      <= drop_beat & ~head_eop;
+        if (head_sop) begin
+          release_pointer      <= release_pointer + 1'b1;
+          head_select_lookup   <= {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]};
+          head_select_response <= {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]};
+        end
       end
     end
   end
