@@ -31,6 +31,10 @@ top-grt-03     secy_top   global (9)    -228.8       -9.3      -99.4      0     
 top-cts-04     secy_top   tree (8)      -0.8         -0.001    +9.0       n/a       n/a     die 80,924
 port-route-05  secy_port  final (10)    -105.3       -19.87    -26.1      0         0       8,930 cells+macros, 58.7%
 top-grt-04     secy_top   global (11)   +2.6         0         +0.8       0         n/a     die 80,924
+port-route-06  secy_port  global (12)   -78.5        -4.1      n/a        0         n/a     core 16,647, 50.0% placed
+port-route-07  secy_port  tree (13)     -25.7        -4.75     +7.7       n/a       n/a     core 16,647, 50.2% placed
+port-route-08  secy_port  tree (13)     -43.3        -19.5     +3.6       n/a       n/a     core 16,647
+port-route-09  secy_port  global (14)   -16.0        -5.4      n/a        0         n/a     9,013 cells+macros, 54.1%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -65,3 +69,10 @@ The hold miss of port-place-03 is at an SRAM ``ce_in``, left to the repair
 after the clock tree. "Own" slack counts the
 top's own registers and the partition pins, not paths inside the partitions.
 Each run that decided something has a record of its own in this folder.
+
+(12) Flow's slack at global routing before its repair, both corners; the
+run was stopped in the repair (see ``port-route-06.rst``). (13) Flow's slack
+after the tree and its repair, both corners. (14) Flow's slack in the repair
+after global routing, which stayed there for 1,400 iterations; area after
+the tree. Runs 06 to 09 were stopped at global routing when their paths had
+named the next cause.
