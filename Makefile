@@ -25,7 +25,9 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TRACKS := $(CURDIR)/flow/common/tracks.tcl
 
 # The wire RC estimates are fitted to the extracted partition
-# (runs/rc-calibration.rst). The platform file sets SET_RC_TCL too.
+# (runs/rc-calibration.rst). The flow's stages read them from
+# LAYER_PARASITICS_FILE. They never read SET_RC_TCL, which the platform sets,
+# and without this variable they load the platform's setRC.tcl.
 PORT_RC := $(CURDIR)/flow/common/wire_rc.tcl
 
 PORT_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
@@ -33,7 +35,7 @@ PORT_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     WORK_HOME=$(abspath $(PORT_WORK)) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
     MAKE_TRACKS=$(TRACKS) \
-    SET_RC_TCL=$(PORT_RC)
+    LAYER_PARASITICS_FILE=$(PORT_RC)
 
 .PHONY: port-synth port-floorplan port-place port-early
 port-synth:

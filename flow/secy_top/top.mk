@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
     MAKE_TRACKS=$(TRACKS) \
-    SET_RC_TCL=$(PORT_RC)
+    LAYER_PARASITICS_FILE=$(PORT_RC)
 
 # ============================================================================
 # Partition views
