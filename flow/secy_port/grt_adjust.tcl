@@ -17,4 +17,4 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 
 # Delay cells for the hold repair after global routing, as after the tree
-unset_dont_use [get_lib_cells HB*]
+source $::env(FLOW_COMMON)/delay_cells.tcl

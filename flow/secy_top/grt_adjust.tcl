@@ -20,3 +20,6 @@ set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set closed_layer [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$closed_layer
 set_global_routing_layer_adjustment $closed_layer 1.0
+
+# Delay cells for the hold repair after global routing, as after the tree
+source $::env(FLOW_COMMON)/delay_cells.tcl
