@@ -561,12 +561,13 @@ The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
 The SRAM clock pins are taken off the clock net before the tree is built and
 joined afterwards to the nearest ungated leaf, so that each SRAM is clocked
 with the registers around it rather than on an early macro tree. A lockup
-latch that follows a partition's scan segment is joined to the net at that
-partition's ``clk`` pin in the same way.
+latch that follows a partition's scan segment stands beside the first top
+flip-flop of its run and hangs on an ordinary leaf of the top's tree, never
+on the net at a partition's ``clk`` pin.
 
 At the top, the tree builder puts the four partition pins on a macro tree
-of their own. Each pin then gets a buffer beside it, which also clocks the
-lockup latch behind that partition, and each outer partition's feed gets a
+of their own. Each pin then gets a buffer beside it, which clocks nothing
+else, and each outer partition's feed gets a
 repeater at the edge of the inner partition that it crosses. The inner pins
 are delayed to the outer ones, and delay buffers ahead of the register tree
 bring the partitions' registers (pin arrival plus the internal latency of

@@ -643,26 +643,6 @@ class Checker:
         self.clock_cache[start] = result
         return result
 
-    def clock_path(self, index):
-        """Nets from a flip-flop's clock pin back to its root port."""
-        design = self.design
-        net = design.instances[index][3].get("CLK")
-        nets = set()
-        while net is not None and net not in nets:
-            nets.add(net)
-            driver = design.driver.get(net)
-            if driver is None or driver[0] != "cell":
-                break
-            path, cell, level, pins = design.instances[driver[1]]
-            kind = self.kinds(cell)[0]
-            if kind in ("buffer", "inverter"):
-                net = pins.get(design.library.function[library_key(cell)][1])
-            elif kind == "clock_gate" and driver[2] == "GCLK":
-                net = pins.get("CLK")
-            else:
-                break
-        return nets
-
     def element(self, index):
         path, cell, level, pins = self.design.instances[index]
         kind, edge = self.kinds(cell)
@@ -876,15 +856,18 @@ class Checker:
                       f"{launch['clock']}")
             return
 
-        # Across a partition boundary the two sides have trees of their own. A
-        # latch on the capturing side's tree gives no margin for the skew
-        # between them, so it must sit on the launching side's tree or on the
-        # launching flip-flop's own clock path.
-        if launch["level"] != capture["level"] and latch["level"] != launch["level"]:
-            path = self.clock_path(launch["index"])
-            if self.design.instances[latch["index"]][3].get("CLK") not in path:
-                self.fail(f"{where}: lockup latch {latch['name']} is clocked from the "
-                          f"{latch['level']} tree, off the launching flip-flop's clock path")
+        # A latch at the top hangs on the top's own tree. On the net of a
+        # partition's clock pin it shared that pin's long wire and saw 548 ps
+        # of clock slew. Its margin against the partition's launch is shown by
+        # shift-mode timing, not here.
+        if latch["level"] == "top":
+            clock_net = self.design.instances[latch["index"]][3].get("CLK")
+            inside = sorted({self.design.instances[item][2]
+                             for kind, item, pin in self.design.loads.get(clock_net, [])
+                             if kind == "cell" and self.design.instances[item][2] != "top"})
+            if inside:
+                self.fail(f"{where}: lockup latch {latch['name']} shares the clock net of "
+                          f"{', '.join(inside)}")
         if len(latches) > 1:
             self.notes.append(f"{where}: {len(latches)} lockup latches in series")
 

@@ -71,28 +71,3 @@ foreach inst [$block getInsts] {
 
 # The list is read back by the hook after the tree.
 set ::sram_clock_pins $sram_clock_pins
-
-# Lockup latches behind a partition off the clock net
-# A lockup latch that takes a partition's scan output must be clocked on the
-# launching clock's path, which ends inside the partition. It is taken off
-# here and joined to the net at that partition's clock pin after the tree.
-set lockup_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || ![string match DLL* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set data_net [[$inst findITerm D] getNet]
-    if {$data_net eq "NULL"} {
-        continue
-    }
-    foreach driver [$data_net getITerms] {
-        if {![$driver isOutputSignal] || ![[[$driver getInst] getMaster] isBlock]} {
-            continue
-        }
-        set partition [[$driver getInst] getName]
-        lappend lockup_clock_pins [list [$inst getName] $partition]
-        puts "cts_prepare.tcl: [$inst getName]/CLK off [[[$inst findITerm CLK] getNet] getName], behind $partition"
-        [$inst findITerm CLK] disconnect
-    }
-}
-set ::lockup_clock_pins $lockup_clock_pins

@@ -62,14 +62,6 @@ foreach entry $::sram_clock_pins {
         [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
 }
 
-# Lockup latches onto their partition's clock pin net
-foreach entry $::lockup_clock_pins {
-    lassign $entry inst_name partition
-    set clock_net [[[$block findInst $partition] findITerm clk] getNet]
-    [[$block findInst $inst_name] findITerm CLK] connect $clock_net
-    puts "cts_repair.tcl: $inst_name/CLK on [$clock_net getName]"
-}
-
 # Constraints again, with the tree built
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now. The flow no longer holds the constraint file's name, so

@@ -4,11 +4,10 @@
 
 # The tree builder hangs the partitions' clock pins, as macro sinks, on a
 # few long wires from the root, and balances the register tree against
-# them. Each partition pin gets a buffer of its own at the pin, with the
-# lockup latches behind that partition, and the register tree's delay is
-# then set so that the registers inside the partitions (pin arrival plus
-# the view's internal clock latency) are clocked with the top's registers
-# on average. Times are at the slow corner.
+# them. Each partition pin gets a buffer of its own at the pin, and the
+# register tree's delay is then set so that the registers inside the
+# partitions (pin arrival plus the view's internal clock latency) are
+# clocked with the top's registers on average. Times are at the slow corner.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,17 +29,6 @@ if {[llength $partitions]} {
     set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
     foreach inst $partitions {
         set pin [$inst findITerm clk]
-        set loads [list [get_pins [$inst getName]/clk]]
-        foreach iterm [[$pin getNet] getITerms] {
-            set other [$iterm getInst]
-            if {![string match DLL* [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-                continue
-            }
-            set data [[$other findITerm D] getNet]
-            if {$data ne "NULL" && [[$data getFirstOutput] getInst] eq $inst} {
-                lappend loads [get_pins [$other getName]/CLK]
-            }
-        }
 
         # The pin lies on the partition's edge that faces the PN band, and
         # the buffer stands one row outside it.
@@ -48,10 +36,12 @@ if {[llength $partitions]} {
         set step [expr {$pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? 1.0 : -1.5}]
         set x [expr {$pin_x / double($dbu)}]
         set y [expr {$pin_y / double($dbu) + $step}]
-        insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+        insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins [$inst getName]/clk]] \
+            -location [list $x $y] \
             -buffer_name "clock_pin_buffer_[$inst getName]" -net_name "clock_pin_[$inst getName]"
-        puts "partition_clocks.tcl: [$inst getName]/clk and [expr {[llength $loads] - 1}] lockup latches behind a buffer at ([format %.2f $x], [format %.2f $y])"
+        puts "partition_clocks.tcl: [$inst getName]/clk behind a buffer at ([format %.2f $x], [format %.2f $y])"
     }
+
     # Repeaters over the inner partitions
     # The outer partitions' pin buffers are fed over an inner partition,
     # where no cell can stand. With the global route's parasitics that wire

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # ============================================================================
 # Procedures
@@ -389,7 +388,7 @@ if {[llength $partitions] == 0} {
         set elements [lrange $order $cut [expr {$next - 1}]]
         set cut $next
 
-        # Partition segment into a lockup latch beside its scan output
+        # Partition segment into a lockup latch
         set macro_pin [$macro findITerm "scan_out\[$chain\]"]
         set old_net [$macro_pin getNet]
         set top_out [scan_port $old_net 0]
@@ -399,13 +398,11 @@ if {[llength $partitions] == 0} {
         $macro_pin disconnect
         $macro_pin connect $join_net
 
-        set pin_box [$macro_pin getBBox]
-        set macro_box [$macro getBBox]
-        set height [[$db findMaster DLLx1_ASAP7_75t_L] getHeight]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set y [expr {$y - [$macro_box yMin] > [$macro_box yMax] - $y ?
-                     [$macro_box yMax] : [$macro_box yMin] - $height}]
+        # The latch stands beside the first flip-flop of its run, among the
+        # top's registers, so that the tree builder gives it an ordinary
+        # leaf. Beside an outer partition's scan output it stood alone in
+        # the channel and took a branch of the trunk (236 ps of slew at SS).
+        lassign [[lindex $elements 0] getLocation] x y
         set latch [scan_lockup "scan_lockup_${index}_0" $join_net \
                        [[$macro findITerm clk] getNet] L $x $y]
         set net [scan_output_net $latch]
