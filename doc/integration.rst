@@ -286,8 +286,8 @@ FF      155.7 / 160.8 ps      220.1 / 230.1 ps
 ======  ====================  ====================
 
 The top's clock tree balances each copy as a whole. Every partition pin gets
-a buffer of its own beside it, and the pins of the inner copies are delayed
-to those of the outer ones. Delay buffers ahead of the top's register tree then bring the
+a buffer of its own beside it, and a pin more than 12 ps ahead of the
+latest is delayed to it. Delay buffers ahead of the top's register tree then bring the
 partitions' registers (pin arrival plus the model's internal latency at SS)
 to the mean arrival of the top's registers (``flow/common/partition_clocks.tcl``).
 On placement parasitics the four copies came within 10.6 ps of each other

@@ -567,12 +567,11 @@ on the net at a partition's ``clk`` pin.
 
 At the top, the tree builder puts the four partition pins on a macro tree
 of their own. Each pin then gets a buffer beside it, which clocks nothing
-else, and each outer partition's feed gets a
-repeater at the edge of the inner partition that it crosses. The inner pins
-are delayed to the outer ones, and delay buffers ahead of the register tree
-bring the partitions' registers (pin arrival plus the internal latency of
-the slow view) to the mean arrival of the top's registers, within 12 ps
-(``flow/common/partition_clocks.tcl``). The constraints are read again once
+else. The outer partitions' feeds cross the inner partitions on M7 without
+a repeater. A pin more than 12 ps ahead of the latest is delayed to it, and
+delay buffers ahead of the register tree bring the partitions' registers
+(pin arrival plus the internal latency of the slow view) to the mean arrival
+of the top's registers, within 12 ps (``flow/common/partition_clocks.tcl``). The constraints are read again once
 the tree exists, because the port budgets count from the mean clock arrival,
 and only then are setup and hold repaired. Hold repair leaves the buffer tree
 of ``out_ready`` untouched and delays the few short branches instead, because

@@ -42,36 +42,6 @@ if {[llength $partitions]} {
         puts "partition_clocks.tcl: [$inst getName]/clk behind a buffer at ([format %.2f $x], [format %.2f $y])"
     }
 
-    # Repeaters over the inner partitions
-    # The outer partitions' pin buffers are fed over an inner partition,
-    # where no cell can stand. With the global route's parasitics that wire
-    # took 191 ps at SS from the band, against 28 ps for an inner pin, and
-    # wire delay does not shrink at the fast corner as the register tree's
-    # buffers do (run top-grt-03). Each such wire gets a repeater at the
-    # edge of the partition that it crosses, on the pin's x.
-    foreach inst $partitions {
-        set pin_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-        set feed [[$pin_buffer findITerm A] getNet]
-        lassign [$pin_buffer getLocation] x y
-        lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
-        foreach other $partitions {
-            set box [$other getBBox]
-            if {$other eq $inst || $x < [$box xMin] || $x > [$box xMax]} {
-                continue
-            }
-            if {$y < [$box yMin] && $driver_y > [$box yMax]} {
-                set edge [expr {[$box yMax] / double($dbu) + 0.6}]
-            } elseif {$y > [$box yMax] && $driver_y < [$box yMin]} {
-                set edge [expr {[$box yMin] / double($dbu) - 1.2}]
-            } else {
-                continue
-            }
-            insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins [$pin_buffer getName]/A]] \
-                -location [list [expr {$x / double($dbu)}] $edge] \
-                -buffer_name "clock_repeater_[$inst getName]" -net_name "clock_repeater_[$inst getName]"
-            puts "partition_clocks.tcl: [$inst getName] fed over [$other getName] through a repeater at y [format %.2f $edge]"
-        }
-    }
     repair_clock_nets
     estimate_parasitics -placement
 
@@ -79,10 +49,9 @@ if {[llength $partitions]} {
     # Partitions against each other
     # ========================================================================
 
-    # The outer partitions' pins lie beyond the inner partitions, so their
-    # clock arrives later (47 ps at the slow corner in run top-cts-02). The
-    # inner pin buffers get delay buffers ahead of them until every pin is
-    # within 12 ps of the latest.
+    # The outer partitions' pins are fed over the inner partitions on M7.
+    # Any pin more than 12 ps ahead of the latest gets delay buffers ahead
+    # of its pin buffer.
     for {set round 0} {$round < 6} {incr round} {
         set arrivals {}
         foreach inst $partitions {
