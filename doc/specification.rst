@@ -569,8 +569,9 @@ The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
 The SRAM clock pins are taken off the clock net before the tree is built and
 joined afterwards to the nearest ungated leaf, so that each SRAM is clocked
 with the registers around it rather than on an early macro tree. A lockup
-latch that follows a partition's scan segment is joined to the net at that
-partition's ``clk`` pin in the same way.
+latch that follows a partition's scan segment stands beside the first top
+flip-flop of its run and hangs on an ordinary leaf of the top's tree, never
+on the net at a partition's ``clk`` pin.
 
 In the partition, the tree builder hangs the clock gates on one branch and
 the ungated registers on another (the net ``clk_regs``), and balances the two
@@ -581,13 +582,12 @@ Every port register is ungated, and sign-off holds port registers within
 30 ps of the mean arrival of all registers.
 
 At the top, the tree builder puts the four partition pins on a macro tree
-of their own. Each pin then gets a buffer beside it, which also clocks the
-lockup latch behind that partition, and each outer partition's feed gets a
-repeater at the edge of the inner partition that it crosses. The inner pins
-are delayed to the outer ones, and delay buffers ahead of the register tree
-bring the partitions' registers (pin arrival plus the internal latency of
-the slow view) to the mean arrival of the top's registers, within 12 ps
-(``flow/common/partition_clocks.tcl``). The constraints are read again once
+of their own. Each pin then gets a buffer beside it, which clocks nothing
+else. The outer partitions' feeds cross the inner partitions on M7 without
+a repeater. A pin more than 12 ps ahead of the latest is delayed to it, and
+delay buffers ahead of the register tree bring the partitions' registers
+(pin arrival plus the internal latency of the slow view) to the mean arrival
+of the top's registers, within 12 ps (``flow/common/partition_clocks.tcl``). The constraints are read again once
 the tree exists, because the port budgets count from the mean clock arrival,
 and only then are setup and hold repaired. Hold repair leaves the buffer tree
 of ``out_ready`` untouched and delays the few short branches instead, because
