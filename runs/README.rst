@@ -35,6 +35,7 @@ port-route-06  secy_port  global (12)   -78.5        -4.1      n/a        0     
 port-route-07  secy_port  tree (13)     -25.7        -4.75     +7.7       n/a       n/a     core 16,647, 50.2% placed
 port-route-08  secy_port  tree (13)     -43.3        -19.5     +3.6       n/a       n/a     core 16,647
 port-route-09  secy_port  global (14)   -16.0        -5.4      n/a        0         n/a     9,013 cells+macros, 54.1%
+port-route-10  secy_port  global (15)   -10.6        -0.43     n/a        0         n/a     9,048 cells+macros, 54.35%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -75,4 +76,5 @@ run was stopped in the repair (see ``port-route-06.rst``). (13) Flow's slack
 after the tree and its repair, both corners. (14) Flow's slack in the repair
 after global routing, which stayed there for 1,400 iterations; area after
 the tree. Runs 06 to 09 were stopped at global routing when their paths had
-named the next cause.
+named the next cause. (15) The global route after its repair, read at SS in a session of one
+corner with the fitted wire RC.

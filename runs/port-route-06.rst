@@ -104,5 +104,21 @@ uncertainty are taken.
 No run reached detailed routing. The four-state simulation on the
 synthesized netlists then found ``out_sop`` and ``out_eop`` unknown for six
 cycles after reset, loaded from the unwritten FIFO head (fixed in ebe3b89).
-The partition is being rebuilt from synthesis at commit ef31622 as run
-port-route-10. No sign-off check was run on runs 06 to 09.
+No sign-off check was run on runs 06 to 09.
+
+5. Run port-route-10
+====================
+
+The partition was rebuilt from synthesis at commit ef31622 with both fixes.
+It placed at 50.1% (+6.2 ps at placement), and the tree's repair left -12.7 ps
+of setup and +8.6 ps of hold (flow, both corners) with 1,389 delay cells for
+hold. The global route had no overflow (M2 58.3%, M3 43.3%, M4 56.5%, M5 18.4%,
+M6 50.2%), and its repair, on the worst 5% of 332 failing endpoints, inserted
+360 hold buffers (the global-route stage bars the delay cells again after its
+hook, so they were plain buffers; ``delay_cells.tcl`` frees them from commit
+d446f64 on). Read at SS in a session of one corner with the fitted wire RC,
+the global route's worst slack was -10.6 ps over 166 endpoints (-0.43 ns in
+all), every one from ``out_ready``: 75 into the output register, 63 into the
+select copies, 10 into the PN descriptor. Utilization after the repair was
+54.35% (9,048 um2). Detailed routing started with that figure, just outside
+the aim of -10 ps.

@@ -61,9 +61,9 @@ run and commit it comes from.
 | line and branch coverage | 90% each | secy_port 100% and 99.6%, secy_top 98.9% and 96.3% | same | 431f3d4 |
 | Murphi models of the PN store | no error, under 5 min each | no error; 52.5 M states in 74 to 88 s, 0.9 M states in 1 s; 8 seeded faults caught | `make model` | 0330683 |
 | outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | floorplans | ddfb251 |
-| partition utilization | 54% at sign-off | 50.2% placed, 54.1% after the tree and its repair; sign-off figure not yet measured | port-route-09 | 941af1f |
-| partition setup, SS | no violation | -16.0 ps in the repair after global routing (flow, both corners), all on input-port paths of the cipher interface; sign-off figure not yet measured | port-route-09 | 941af1f |
-| partition hold, FF | no violation | +5.3 ps after the tree (flow, both corners); sign-off figure not yet measured | port-route-09 | 941af1f |
+| partition utilization | 54% at sign-off | 50.1% placed, 54.35% after global routing and its repair (9,048 um2); sign-off figure not yet measured | port-route-10 | ef31622 |
+| partition setup, SS | no violation | -10.6 ps at global routing after its repair (166 endpoints, -0.43 ns, all from `out_ready`; session of one corner, fitted wire RC); sign-off figure not yet measured | port-route-10 | ef31622 |
+| partition hold, FF | no violation | +8.6 ps after the tree (flow, both corners); 1,389 delay cells and 254 buffers for hold against 3,929 buffers in port-route-05; sign-off figure not yet measured | port-route-10 | ef31622 |
 | detailed routing | no violation, about an hour | not yet routed on the new outline (port-route-05: 0 after 3 h 10 min) | port-route-05 | 8874727 |
 | gate-level runs and MBIST on the final netlists | all pass | not yet run on the new netlists (port-route-05: 24 of 24 at the partition) | port-route-05 | 6f35485 |
 | clock slew, port-register skew | 60 ps, 30 ps | port registers' midway arrival within 17 ps of the mean on the tree database; sign-off not yet run | port-route-08 | a87e546 |
@@ -73,15 +73,15 @@ run and commit it comes from.
 Every miss that a whole run found stands in `signoff/pending` with its
 figure from that run. What remains open:
 
-- The partition is being rebuilt at commit ef31622 (run port-route-10);
-  runs 06 to 09 stopped at global routing, each naming the next cause
-  (`runs/port-route-06.rst`). Then its detailed route, route ECO and a whole
-  sign-off run, the top on the routed partition's views through route and a
-  whole sign-off run, flat timing and the IR of both levels.
-- The `out_ready` input (630 ps of budget) and the cipher outputs leave
-  about 200 ps at the partition; with sign-off's 5% clock derates the
-  output-register paths read -18 ps on the tree database and the repair
-  after global routing stayed near -16 ps.
+- The partition rebuilt at commit ef31622 (run port-route-10) reached
+  detailed routing; runs 06 to 09 stopped at global routing, each naming the
+  next cause (`runs/port-route-06.rst`). Open: its detailed route, route ECO
+  and a whole sign-off run; the top on the routed partition's views through
+  route and a whole sign-off run; flat timing and the IR of both levels.
+- The `out_ready` input (630 ps of budget) leaves about 200 ps at the
+  partition once sign-off's 5% clock derates and the uncertainty are taken;
+  its paths into the output register and the FIFO select copies read
+  -10.6 ps at global routing in run port-route-10.
 - Hand-off views are built by `make handoff`; the top's part waits for a
   routed top.
 
