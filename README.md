@@ -101,9 +101,9 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit 109ba1f
-in 23 minutes on 15 cores, at commit 048850b in 33 minutes while a detailed
-route shared the machine, and at commit fea36d2 in 21 minutes.
+self-test. From a clean clone with an empty HOME it passed at commit ef31622
+in 24 minutes and at commit d446f64, the last that touches the flow, in 22
+minutes, both while a partition run shared the machine.
 
 ## Make targets
 
