@@ -122,3 +122,26 @@ all), every one from ``out_ready``: 75 into the output register, 63 into the
 select copies, 10 into the PN descriptor. Utilization after the repair was
 54.35% (9,048 um2). Detailed routing started with that figure, just outside
 the aim of -10 ps.
+
+The detailed route shared the machine with the top's rehearsal route (4
+threads) and had not ended at the close of this record. Its first two
+iterations:
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          25,853      44
+1          4,449       about 60
+=========  ==========  =======
+
+Of iteration 1's violations (``5_route_drc.rpt-1.rpt``), 1,191 are M2
+end-of-line keep-outs, 512 M2 rechecks, 487 M3 spacings and 330 M4
+end-of-line keep-outs. They lie across the whole core (no 20 by 10 um bin
+holds more than 152), in the rows from y = 10 to 70 um, and 2,910 of them
+name a beat FIFO net or cell as a source. The placed design fills those rows
+at the placement density of 0.62 and leaves the south-west and south-east
+corners and the north-west empty (``runs/secy_port_place.png``), so the
+beat FIFO's flip-flops and 14-input multiplexers sit at a higher pin density
+than the 50% that the core would give them. The next run spreads them over
+the empty area with a lower placement density.
+
