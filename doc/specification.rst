@@ -241,12 +241,18 @@ on the output uses a registered copy of ``out_ready``. The placed setup WNS is
 ``out_ready`` reached the enables through a NOR2 and two buffer levels (run
 port-place-01).
 
-The FIFO's read pointer and the two halves of its one-hot select are
-load-enable registers on the ungated clock (``secy_load_register``). Each
-register bit is one AND-OR gate, selected by the read enable and by its
-inverse, which is built from separate empty flag copies. The module boundary
-keeps synthesis from merging that gate into the pointer increment, so
-``out_ready`` reaches every D input through two gates. Clock gates in this
+The FIFO's read pointer and the two halves of its one-hot select, the
+output register and the SecTAG builder's carry lanes are load-enable
+registers on the ungated clock (``secy_load_register``). Each register bit is
+one AND-OR gate, selected by the load enable and by its inverse, the hold
+enable. Both enables are made in one gate each from ``out_ready`` and their
+own empty flag copies, so that neither is derived from the other. The module
+boundary keeps synthesis from merging that gate into the logic of the next
+value, so ``out_ready`` reaches every D input through two gates. In run
+port-route-11 the output register and the carry lanes made the hold enable
+from the load enable, and ``out_ready`` passed three gates to their D inputs.
+That path set the partition's setup WNS at sign-off (-37.0 ps at SS, into
+``out_bytes``). Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 

@@ -13,10 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pair's spacing and offset put both straps' M2-to-M5 via stacks
+# between M3 tracks, and -ongrid M4 puts their M4 pads on M4 tracks. With
+# the platform's spacing and offset, every stack's M3 and M4 pads stood
+# less than a wire's spacing from 1.5 to 2 tracks each, and 21% of the
+# violations after the router's first iteration lay at these stacks (run
+# port-route-11). Cut counts and widths are unchanged.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM band straps

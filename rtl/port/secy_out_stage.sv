@@ -61,35 +61,34 @@ module secy_out_stage (
   // ---------------------------------------------------------------------------
 
   // out_ready arrives with about a third of the cycle left. Each byte lane
-  // and descriptor byte keeps its own copy of the empty flag (the inverse of
-  // out_valid), so out_ready meets the registered state in the last gate of
-  // every load enable and drives a shallow tree of about a hundred gates.
+  // and descriptor byte keeps two copies of the empty flag (the inverse of
+  // out_valid): one for its load enable and one for its hold enable. Each
+  // enable is then one gate from out_ready and registered state, and neither
+  // is derived from the other. In run port-route-11 the hold enable was one
+  // AND of out_ready and the flag, and the load enable its inverse, so that
+  // out_ready passed three gates to the flip-flops and missed setup by
+  // 37 ps at the slow corner. Each register bit is one AND-OR gate in
+  // secy_load_register, which synthesis keeps apart.
   logic [GROUPS-1:0]            empty_copy;
-  logic [GROUPS-1:0]            copy_load;
+  logic [GROUPS-1:0]            empty_hold_copy;
   (* keep *) logic [GROUPS-1:0] group_load;
   (* keep *) logic [GROUPS-1:0] group_hold;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    if (g < DESCRIPTOR_GROUP) begin : g_every
+    if (g <= SIDEBAND_GROUP) begin : g_every
       assign group_load[g] = out_ready | empty_copy[g];
+      assign group_hold[g] = ~(out_ready | empty_hold_copy[g]);
     end else begin : g_first
       assign group_load[g] = (out_ready | empty_copy[g]) & emit_first;
+      assign group_hold[g] = ~((out_ready | empty_hold_copy[g]) & emit_first);
     end
   end
 
-  // Both polarities are kept nets, so each register bit is one AND-OR gate
-  // and out_ready does not reach the hold term of every bit
-  assign group_hold = ~group_load;
-
-  // The reset enters behind the enable
-  assign copy_load = {GROUPS{out_ready}} | empty_copy | {GROUPS{~rst_sync_n}};
-
+  // Both flag copies follow out_valid: set by the reset, loaded with the
+  // next beat's absence when the register advances, held otherwise
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (copy_load[g]) begin
-        empty_copy[g] <= ~emit | ~rst_sync_n;
-      end
-    end
+    empty_copy      <= {GROUPS{~rst_sync_n}} | ({GROUPS{~emit}} & ({GROUPS{out_ready}} | empty_copy));
+    empty_hold_copy <= {GROUPS{~rst_sync_n}} | ({GROUPS{~emit}} & ({GROUPS{out_ready}} | empty_hold_copy));
   end
 
   // ---------------------------------------------------------------------------
@@ -97,20 +96,48 @@ module secy_out_stage (
   // ---------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_data
-    always_ff @(posedge clk) begin
-      out_data[8*lane +: 8] <= ({8{group_load[lane]}} & emit_data[8*lane +: 8]) |
-                               ({8{group_hold[lane]}} & out_data[8*lane +: 8]);
-    end
+    secy_load_register #(
+      .WIDTH (8)
+    ) u_lane (
+      .clk   (clk),
+      .load  (group_load[lane]),
+      .hold  (group_hold[lane]),
+      .next  (emit_data[8*lane +: 8]),
+      .value (out_data[8*lane +: 8])
+    );
   end
 
   // out_sop and out_eop are cleared by the reset and load only with a beat,
   // so that they are known while out_valid is low: a cipher may sample them
   // then. The idle register would otherwise load the unwritten FIFO head.
-  always_ff @(posedge clk) begin
-    out_sop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit & emit_sop) | (group_hold[SIDEBAND_GROUP] & out_sop));
-    out_eop   <= rst_sync_n & ((group_load[SIDEBAND_GROUP] & emit & emit_eop) | (group_hold[SIDEBAND_GROUP] & out_eop));
-    out_bytes <= ({7{group_load[SIDEBAND_GROUP]}} & emit_bytes) | ({7{group_hold[SIDEBAND_GROUP]}} & out_bytes);
-  end
+  // The reset enters the enables of sop and eop, which clears them.
+  (* keep *) logic frame_load;
+  (* keep *) logic frame_hold;
+  logic [1:0]      frame_next;
+
+  assign frame_load = out_ready | empty_copy[SIDEBAND_GROUP] | ~rst_sync_n;
+  assign frame_hold = ~(out_ready | empty_hold_copy[SIDEBAND_GROUP] | ~rst_sync_n);
+  assign frame_next = {rst_sync_n & emit & emit_sop, rst_sync_n & emit & emit_eop};
+
+  secy_load_register #(
+    .WIDTH (2)
+  ) u_frame (
+    .clk   (clk),
+    .load  (frame_load),
+    .hold  (frame_hold),
+    .next  (frame_next),
+    .value ({out_sop, out_eop})
+  );
+
+  secy_load_register #(
+    .WIDTH (7)
+  ) u_bytes (
+    .clk   (clk),
+    .load  (group_load[SIDEBAND_GROUP]),
+    .hold  (group_hold[SIDEBAND_GROUP]),
+    .next  (emit_bytes),
+    .value (out_bytes)
+  );
 
   // ---------------------------------------------------------------------------
   // Descriptor
@@ -122,11 +149,19 @@ module secy_out_stage (
   // Bypass frames leave with a zero descriptor
   assign descriptor_next = head_bypass ? {1'b1, 81'd0} : {1'b0, head_sa, head_offset, head_pn};
 
-  for (genvar i = 0; i < DESCRIPTOR_BITS; i++) begin : g_descriptor
-    always_ff @(posedge clk) begin
-      descriptor[i] <= (group_load[DESCRIPTOR_GROUP + i / 8] & descriptor_next[i]) |
-                       (group_hold[DESCRIPTOR_GROUP + i / 8] & descriptor[i]);
-    end
+  for (genvar b = 0; b < DESCRIPTOR_LANES; b++) begin : g_descriptor
+    localparam int LOW   = 8 * b;
+    localparam int WIDTH = (LOW + 8 <= DESCRIPTOR_BITS) ? 8 : DESCRIPTOR_BITS - LOW;
+
+    secy_load_register #(
+      .WIDTH (WIDTH)
+    ) u_byte (
+      .clk   (clk),
+      .load  (group_load[DESCRIPTOR_GROUP + b]),
+      .hold  (group_hold[DESCRIPTOR_GROUP + b]),
+      .next  (descriptor_next[LOW +: WIDTH]),
+      .value (descriptor[LOW +: WIDTH])
+    );
   end
 
   assign {out_bypass, out_sa, out_offset, out_pn} = descriptor;

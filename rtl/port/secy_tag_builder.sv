@@ -92,6 +92,7 @@ module secy_tag_builder #(
   localparam int GROUPS      = HOLD_GROUP + READ_COPIES;
 
   logic [GROUPS-1:0]                 output_empty;
+  logic [CARRY_LANES-1:0]            hold_empty;
   logic [GROUPS-1:0]                 empty_load;
   (* keep *) logic [FRAME_GROUP:0]   group_load;
   (* keep *) logic [CARRY_LANES-1:0] group_hold;
@@ -106,12 +107,23 @@ module secy_tag_builder #(
     end
   end
 
+  // The carry lanes' hold enables have empty flag copies of their own, so
+  // that each enable is one gate from out_ready and registered state and
+  // neither is the inverse of the other (out_ready passed three gates to
+  // the output register when the hold enable was derived, run
+  // port-route-11)
+  always_ff @(posedge clk) begin
+    hold_empty <= {CARRY_LANES{~rst_sync_n}} |
+                  ({CARRY_LANES{~emit}} & ({CARRY_LANES{out_ready}} | hold_empty));
+  end
+
   for (genvar g = 0; g <= SHIFT_GROUP; g++) begin : g_consume_load
     assign group_load[g] = (out_ready | output_empty[g]) & consume;
   end
 
-  // Both polarities are kept nets, so each carry bit is one AND-OR gate
-  assign group_hold = ~group_load[CARRY_LANES-1:0];
+  for (genvar g = 0; g < CARRY_LANES; g++) begin : g_carry_hold
+    assign group_hold[g] = ~((out_ready | hold_empty[g]) & consume);
+  end
 
   assign group_load[FRAME_GROUP] = empty_load[FRAME_GROUP];
 
@@ -157,11 +169,18 @@ module secy_tag_builder #(
     end
   end
 
+  // Each carry bit is one AND-OR gate in secy_load_register, which
+  // synthesis keeps apart
   for (genvar lane = 0; lane < CARRY_LANES; lane++) begin : g_carry
-    always_ff @(posedge clk) begin
-      carry[8*lane +: 8] <= ({8{group_load[lane]}} & head_data[384 + 8*lane +: 8]) |
-                            ({8{group_hold[lane]}} & carry[8*lane +: 8]);
-    end
+    secy_load_register #(
+      .WIDTH (8)
+    ) u_lane (
+      .clk   (clk),
+      .load  (group_load[lane]),
+      .hold  (group_hold[lane]),
+      .next  (head_data[384 + 8*lane +: 8]),
+      .value (carry[8*lane +: 8])
+    );
   end
 
   always_ff @(posedge clk) begin
