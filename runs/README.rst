@@ -39,6 +39,7 @@ port-route-10  secy_port  global (15)   -10.6        -0.43     n/a        0     
 port-route-11  secy_port  global (15)   -15.5        -1.30     n/a        0         n/a     9,055 cells+macros, 54.40%
 top-route-03   secy_top   global (17)   -21.4        -0.06     -6.7       0         2,480   die 87,085
 port-route-11  secy_port  final (16)    -37.0        -2.79     +4.9       0         0       8,994 cells+macros, 54.40%
+port-route-12  secy_port  global (18)   -5.1         -0.006    +4.0       0         n/a     55%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -87,4 +88,5 @@ without a route ECO (setup at SS, hold at FF, worst over the four modes);
 DRC is the detailed router's count. (17) The global route after its repair,
 on partition views from port-route-11's global route, read in sessions of
 one corner (setup at SS, hold at FF); DRC is the detailed router's count
-after its second iteration, where the route was stopped.
+after its second iteration, where the route was stopped. (18) The global route after its repair, as
+the flow reports it, with both corners in one session.

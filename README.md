@@ -28,6 +28,16 @@ drop (0.52% and 0.53% against 0.4%). The top has not yet been built on the
 routed partition. A rehearsal on the partition's global route (run
 top-route-03) reached detailed routing and was stopped there.
 
+Commit b5d96f9 changes the RTL and the partition's grid for two of those
+causes (`runs/port-route-12.rst`). The output register and the SecTAG
+builder's carry lanes make each hold enable from an empty flag copy of its
+own, and the M2-to-M5 supply stacks sit on the M3 and M4 tracks. The
+partition rebuilt at that commit reached the global route with -5.1 ps of
+setup at one endpoint and +4.0 ps of hold (run port-route-12, the flow's
+figures), against -17.6 ps at 318 endpoints in port-route-11. Its detailed
+route, its sign-off run and the top on it have not yet finished, so the
+table below still gives port-route-11's sign-off figures.
+
 The table gives every target against its latest measured figure, with the
 run and commit it comes from.
 
@@ -66,12 +76,19 @@ What is open, each with its cause in the run records:
 - Setup at the partition's `out_ready` paths (`runs/port-route-11.rst`,
   section 6), and through the partition's model the same pins at the top,
   where setup and hold both miss at `p*_out_ready` (`runs/top-route-03.rst`).
+  The fix at b5d96f9 is judged only at global routing so far
+  (`runs/port-route-12.rst`).
+- IR drop at the partition. The drop lies in the rows just west of each
+  SRAM, which end at the macro halo and are fed from one side only. One M5
+  pair beside each SRAM halo gave 0.33% and 0.31% on a grid rebuilt in
+  memory, but is not yet in the flow.
 - The route ECO is out of the flow: on the routed database the router
   takes up every net again for a few changed ones, and threshold swaps
   made through the resizer there dropped their nets' wires.
 - Detailed routing takes 3.5 hours. Supply via stacks off the M3 and M4
   tracks and AO221x1 pin access cause 40% of the markers after the first
-  iteration; the grid fix is found but not yet routed.
+  iteration. The grid fix is in b5d96f9, and its detailed route has not yet
+  finished.
 - The top on the routed partition's views, its sign-off run, flat timing,
   the IR of both levels and release 1.0.
 
