@@ -47,9 +47,12 @@ inside its 10 ps hold margin (RSZ-0064), none below zero.
 3. Not yet run
 ==============
 
-Detailed routing was started on this database and had not ended when this
-record was written, so the effect of the grid change on the router's
-violations and time is not known. The SS session with the fitted wire RC,
+Detailed routing was started on this database on 12 threads. Its first
+iteration ended with 23,223 violations, against 25,556 in port-route-11,
+so the grid change took 9% off that count. The iteration took about 55
+minutes while the clean-clone CI shared the machine. The route had not
+ended when this record was written, so its time and final figures are not
+known. The SS session with the fitted wire RC,
 the whole sign-off run and the top on this partition's views were not run.
 A study of the IR drop on port-route-11's database (sign-off's PDNSim setup
 on a copy, 0.52% reproduced) puts the drop in the rows just west of each

@@ -87,8 +87,9 @@ What is open, each with its cause in the run records:
   made through the resizer there dropped their nets' wires.
 - Detailed routing takes 3.5 hours. Supply via stacks off the M3 and M4
   tracks and AO221x1 pin access cause 40% of the markers after the first
-  iteration. The grid fix is in b5d96f9, and its detailed route has not yet
-  finished.
+  iteration. The grid fix is in b5d96f9. It took the first iteration's
+  count from 25,556 to 23,223 (run port-route-12), and that route has not
+  yet finished.
 - The top on the routed partition's views, its sign-off run, flat timing,
   the IR of both levels and release 1.0.
 
