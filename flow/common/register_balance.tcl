@@ -7,7 +7,12 @@
 # port-route-07 the ungated registers came out 14 ps later than the gated
 # ones on average, and the port registers, all ungated, up to 57 ps after
 # the mean that the port budgets count from. Delay buffers come out of or go
-# in ahead of the root until the two means are within half a buffer's delay.
+# in ahead of the root until the ungated mean is as near as one buffer step
+# allows to 10 ps after the gated one. The ungated registers capture
+# out_ready, whose budget leaves the least time of any input, and launch
+# only outputs with slack to spare. A window of plus or minus 12 ps around
+# zero put them 9.3 ps late in run port-route-13 and 9.2 ps early in the
+# next, and setup at global route went from -14.3 to -32.3 ps.
 # Times are at the slow corner, read with the constraints already loaded.
 
 set block [ord::get_db_block]
@@ -76,29 +81,55 @@ set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
 estimate_parasitics -placement
 set difference [register_difference $gated_pins $ungated_pins]
 
-# Ungated late: the tree builder's delay buffers come out one at a time
+set ungated_target 10.0
+
+# Ungated late: the tree builder's delay buffers come out one at a time,
+# while that brings the difference nearer to its target
 set removed 0
-while {$difference > 12.0} {
+while {$difference > $ungated_target} {
     set driver [[[[$regs_root findITerm A] getNet] getFirstOutput] getInst]
     if {![string match delaybuf_* [$driver getName]]} {
         puts "register_balance.tcl: no delay buffer left ahead of [$regs_root getName]"
         break
     }
+    set before $difference
     remove_buffers [$driver getName]
     incr removed
     estimate_parasitics -placement
     set difference [register_difference $gated_pins $ungated_pins]
+    if {abs($difference - $ungated_target) > abs($before - $ungated_target)} {
+        insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins [$regs_root getName]/A]] \
+            -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+            -buffer_name "register_balance_restore" -net_name "register_balance_restore"
+        incr removed -1
+        estimate_parasitics -placement
+        set difference [register_difference $gated_pins $ungated_pins]
+        break
+    }
 }
 
-# Ungated early: delay buffers ahead of the root
+# Ungated early: delay buffers ahead of the root, likewise
 set added 0
-while {$difference < -12.0} {
+while {$difference < $ungated_target} {
+    set before $difference
     insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins [$regs_root getName]/A]] \
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
         -buffer_name "register_balance_$added" -net_name "register_balance_$added"
     incr added
     estimate_parasitics -placement
     set difference [register_difference $gated_pins $ungated_pins]
+    if {abs($difference - $ungated_target) > abs($before - $ungated_target)} {
+        # The tool extends the given name, so the buffer is found by place
+        set last [[[[$regs_root findITerm A] getNet] getFirstOutput] getInst]
+        if {![string match register_balance_* [$last getName]]} {
+            error "register_balance.tcl: [$last getName] ahead of [$regs_root getName] is not a balance buffer"
+        }
+        remove_buffers [$last getName]
+        incr added -1
+        estimate_parasitics -placement
+        set difference [register_difference $gated_pins $ungated_pins]
+        break
+    }
     if {$added > 10} {
         error "register_balance.tcl: still [format %.1f $difference] ps apart after 10 buffers"
     }

@@ -114,7 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(PORT_FLOW)/grt_adjust.tcl
 # Routing and repair
 # ============================================================================
 
-# No repair runs on the detailed-routed database. Given a few changed nets,
-# the detailed router routes every net again (3.5 hours), and a threshold
-# swap made through the resizer there drops the wires of the swapped cells'
-# nets (run port-route-11).
+# The repair on the detailed-routed database swaps threshold flavours only,
+# by master, so that no net is routed again. Given a few changed nets, the
+# detailed router routes every net again (3.5 hours), and a threshold swap
+# made through the resizer there drops the wires of the swapped cells' nets
+# (run port-route-11).
+export PRE_FILLCELL_TCL = $(PORT_FLOW)/route_eco.tcl

@@ -25,11 +25,40 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -ongrid {M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM side straps
+# The core M5 pairs that fall inside an SRAM's halo stop south of it, so the
+# rows between the last whole pair and the halo's west or east edge were fed
+# from one side only, along up to 4.3 um of M1 and M2 rail. Sign-off's IR
+# drop peaked there (0.52% in run port-route-11). One more pair beside each
+# side of each halo, half a pitch off the regular pairs, feeds these rows
+# from both sides; with it, a grid rebuilt on that run's database read 0.33%
+# on VDD and 0.31% on VSS (a PDNSim study on a copy of that database,
+# described in run port-route-12's record, section 3).
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m5_first [expr {0.297 + 2.7}]
+set m5_pair [expr {0.12 * 2 + 0.096}]
+set side_halo $::env(MACRO_ROWS_HALO_X)
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
+        continue
+    }
+    set west [expr {[[$inst getBBox] xMin] / double($dbu) - $side_halo - $core_x}]
+    set east [expr {[[$inst getBBox] xMax] / double($dbu) + $side_halo - $core_x}]
+    set west_offset [expr {$m5_first + 5.4 * floor(($west - $m5_pair - $m5_first) / 5.4)}]
+    set east_offset [expr {$m5_first + 5.4 * ceil(($east - $m5_first) / 5.4)}]
+    foreach offset [list $west_offset $east_offset] {
+        puts "pdn.tcl: SRAM side M5 pair at x [format %.3f [expr {$core_x + $offset}]] ([$inst getName])"
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
+            -offset $offset -number_of_straps 1
+    }
+}
+
 # SRAM band straps
 # Most of the SRAMs' drop was in the M6 above them. Two more pairs cross
 # their band between the regular ones, the upper just inside the north edge.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set ram_top $core_y
 foreach inst [$block getInsts] {

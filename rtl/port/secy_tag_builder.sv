@@ -152,7 +152,6 @@ module secy_tag_builder #(
       if (!rst_sync_n) begin
         extra_pending        <= 1'b0;
         dropping             <= 1'b0;
-        release_pointer      <= '0;
         head_select_lookup   <= SLOTS'(1);
         head_select_response <= SLOTS'(1);
       end else if (extra_pending) begin
@@ -161,13 +160,41 @@ module secy_tag_builder #(
         extra_pending <= overflow & ~drop_beat;
         dropping      <= drop_beat & ~head_eop;
         if (head_sop) begin
-          release_pointer      <= release_pointer + 1'b1;
           head_select_lookup   <= {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]};
           head_select_response <= {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]};
         end
       end
     end
   end
+
+  // Release pointer
+  // The increment is made from the pointer alone, and out_ready reaches the
+  // pointer through its load and hold selects only. Synthesis had folded
+  // out_ready into the increment's carry chain, six gates from the pin
+  // (-14.3 ps at global route, run port-route-13). The hold select has an
+  // empty flag copy of its own, as the carry lanes do.
+  logic                           pointer_hold_empty;
+  (* keep *) logic                pointer_load;
+  (* keep *) logic                pointer_hold;
+  logic [SLOT_BITS:0]             pointer_next;
+
+  always_ff @(posedge clk) begin
+    pointer_hold_empty <= ~rst_sync_n | (~emit & (out_ready | pointer_hold_empty));
+  end
+
+  assign pointer_load = ((out_ready | output_empty[FRAME_GROUP]) & consume & head_sop) | ~rst_sync_n;
+  assign pointer_hold = ~(((out_ready | pointer_hold_empty) & consume & head_sop) | ~rst_sync_n);
+  assign pointer_next = {(SLOT_BITS + 1){rst_sync_n}} & (release_pointer + 1'b1);
+
+  secy_load_register #(
+    .WIDTH (SLOT_BITS + 1)
+  ) u_release_pointer (
+    .clk   (clk),
+    .load  (pointer_load),
+    .hold  (pointer_hold),
+    .next  (pointer_next),
+    .value (release_pointer)
+  );
 
   // Each carry bit is one AND-OR gate in secy_load_register, which
   // synthesis keeps apart
