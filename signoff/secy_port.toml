@@ -65,6 +65,8 @@ plusargs = [
     "+test=stuck_bit +sram_fault=u_sc_lookup.u_sci_table +sram_fault_bit=17 +sram_fault_value=1",
     "+test=stuck_bit +sram_fault=u_sc_lookup.u_sa_table +sram_fault_bit=50 +sram_fault_value=0",
     "+test=sc_reads",
+    "+test=back_to_back",
+    "+test=stall_reset",
 ]
 
 # ============================================================================

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// secy_port_tb.sv : partition testbench of the MBIST ports
+// secy_port_tb.sv : partition testbench at its own ports
 // ----------------------------------------------------------------------------
 module secy_port_tb;
 
@@ -177,7 +177,8 @@ module secy_port_tb;
   // --------------------------------------------------------------------------
   // pn_req_ready is a flip-flop, low while the core is in reset, and every
   // accepted request is answered so that the partition registers the
-  // response four edges later
+  // response four edges later. The PN band shares rst_n, so responses still
+  // due when it is asserted are never sent.
   bit          pn_ready_enable = 1;
   bit          pn_exhausted    = 0;
   logic [63:0] pn_next         = 64'h0000_0002_8000_0041;
@@ -187,6 +188,8 @@ module secy_port_tb;
 
   always @(posedge clk) begin
     pn_rsp_valid <= 1'b0;
+    if (!rst_n)
+      response_due.delete();
     if ((response_due.size() > 0) && (response_due[0] == cycle)) begin
       void'(response_due.pop_front());
       pn_rsp_valid     <= 1'b1;
@@ -202,6 +205,18 @@ module secy_port_tb;
     end
     pn_req_ready <= pn_ready_enable && rst_n;
   end
+
+  // --------------------------------------------------------------------------
+  // Expected frames
+  // --------------------------------------------------------------------------
+  // With checking set, every frame that leaves is compared with the next
+  // expected one: its bytes after the SecTAG insertion and its descriptor
+  logic [7:0]  expect_bytes   [$];
+  int          expect_length  [$];
+  bit          expect_bypass  [$];
+  logic [63:0] expect_pn      [$];
+  bit          checking       = 0;
+  int          frames_checked = 0;
 
   // --------------------------------------------------------------------------
   // Output monitor
@@ -228,6 +243,80 @@ module secy_port_tb;
       if (out_eop) begin
         seen_bytes = frame_bytes;
         frames_out++;
+        if (checking)
+          check_next_frame();
+      end
+    end
+  end
+
+  // Beat, sideband and descriptor stay unchanged while out_ready is low
+  logic [603:0] stalled_outputs;
+  bit           stalled = 0;
+
+  always @(posedge clk) begin
+    if (stalled && rst_n && (rst_history == 3'b111) &&
+        ({out_valid, out_sop, out_eop, out_bytes, out_bypass, out_sa, out_pn, out_offset, out_data} != stalled_outputs))
+      fail("output beat or descriptor changed while out_ready was low");
+    stalled         = reset_acted && out_valid && !out_ready && rst_n && (rst_history == 3'b111);
+    stalled_outputs = {out_valid, out_sop, out_eop, out_bytes, out_bypass, out_sa, out_pn, out_offset, out_data};
+  end
+
+  function automatic void check_next_frame();
+    int          length;
+    bit          bypass;
+    logic [63:0] pn;
+    logic [9:0]  sa;
+    logic [6:0]  offset;
+    if (expect_length.size() == 0) begin
+      fail($sformatf("frame of %0d bytes left with none expected", seen_bytes.size()));
+      return;
+    end
+    length = expect_length.pop_front();
+    bypass = expect_bypass.pop_front();
+    pn     = expect_pn.pop_front();
+    sa     = bypass ? 10'd0 : FLOW_SA;
+    offset = bypass ? 7'd0 : FLOW_OFFSET;
+    if ((seen_bypass != bypass) || (seen_sa != sa) || (seen_pn != pn) || (seen_offset != offset))
+      fail($sformatf("frame %0d left with bypass %0d SA %0d PN %h offset %0d, expected %0d %0d %h %0d", frames_checked,
+                     seen_bypass, seen_sa, seen_pn, seen_offset, bypass, sa, pn, offset));
+    if (seen_bytes.size() != length)
+      fail($sformatf("frame %0d left with %0d bytes, expected %0d", frames_checked, seen_bytes.size(), length));
+    for (int i = 0; i < length; i++) begin
+      if ((i < seen_bytes.size()) && (seen_bytes[i] != expect_bytes[i])) begin
+        fail($sformatf("frame %0d byte %0d is %02h, expected %02h", frames_checked, i, seen_bytes[i],
+                       expect_bytes[i]));
+        break;
+      end
+    end
+    for (int i = 0; i < length; i++)
+      void'(expect_bytes.pop_front());
+    frames_checked++;
+  endfunction
+
+  // Handshake edges of first beats and of every output beat
+  longint in_sop_cycles  [$];
+  longint out_beat_first = -1;
+  longint out_beat_last  = -1;
+  int     out_beats      = 0;
+  int     latency_worst  = 0;
+  bit     check_latency  = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      in_sop_cycles.delete();
+    else if (in_valid && in_ready && in_sop)
+      in_sop_cycles.push_back(cycle);
+    if (reset_acted && out_valid && out_ready) begin
+      if (out_beat_first < 0)
+        out_beat_first = cycle;
+      out_beat_last = cycle;
+      out_beats++;
+      if (out_sop && (in_sop_cycles.size() > 0)) begin
+        if (int'(cycle - in_sop_cycles[0]) > latency_worst)
+          latency_worst = int'(cycle - in_sop_cycles[0]);
+        if (check_latency && (cycle - in_sop_cycles[0] > 18))
+          fail($sformatf("first-beat latency of %0d cycles, above 18", cycle - in_sop_cycles[0]));
+        void'(in_sop_cycles.pop_front());
       end
     end
   end
@@ -744,6 +833,248 @@ module secy_port_tb;
     expect_accesses(0, 0, 0, 0, "idle port after traffic");
   endtask
 
+  // ==========================================================================
+  // Frame source
+  // ==========================================================================
+  logic [63:0] pn_expected;
+
+  function automatic void random_frame(input int length, output logic [7:0] bytes [$]);
+    bytes.delete();
+    for (int i = 0; i < length; i++)
+      bytes.push_back(8'($urandom));
+    bytes[12] = 8'h08;
+    bytes[13] = 8'h00;
+  endfunction
+
+  // Protected frames of the flow take an 8-byte SecTAG at byte 12
+  function automatic void expect_frame(input logic [7:0] bytes [$], input bit bypass);
+    int length;
+    length = bytes.size();
+    expect_bypass.push_back(bypass);
+    if (bypass) begin
+      expect_length.push_back(length);
+      expect_pn.push_back('0);
+      foreach (bytes[i])
+        expect_bytes.push_back(bytes[i]);
+      return;
+    end
+    expect_length.push_back(length + 8);
+    expect_pn.push_back(pn_expected);
+    for (int i = 0; i < 12; i++)
+      expect_bytes.push_back(bytes[i]);
+    expect_bytes.push_back(8'h88);
+    expect_bytes.push_back(8'hE5);
+    expect_bytes.push_back({1'b0, FLOW_TCI});
+    expect_bytes.push_back((length - 12 < 48) ? 8'(length - 12) : 8'h00);
+    for (int i = 3; i >= 0; i--)
+      expect_bytes.push_back(pn_expected[8 * i +: 8]);
+    for (int i = 12; i < length; i++)
+      expect_bytes.push_back(bytes[i]);
+    pn_expected++;
+  endfunction
+
+  // Drives the beats of one frame without a gap. It is entered and left just
+  // after an edge, so frames sent in turn follow each other directly.
+  task automatic send_frame(input logic [7:0] bytes [$]);
+    int beats;
+    beats = (bytes.size() + 63) / 64;
+    for (int b = 0; b < beats; b++) begin
+      in_valid = 1'b1;
+      in_sop   = (b == 0);
+      in_eop   = (b == beats - 1);
+      in_bytes = 7'(in_eop ? bytes.size() - 64 * b : 64);
+      for (int i = 0; i < 64; i++)
+        in_data[8 * i +: 8] = (64 * b + i < bytes.size()) ? bytes[64 * b + i] : 8'h00;
+      do
+        @(posedge clk);
+      while (!in_ready);
+      #(hold_ns);
+    end
+    in_valid = 1'b0;
+    in_sop   = 1'b0;
+    in_eop   = 1'b0;
+  endtask
+
+  task automatic wait_checked(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((expect_length.size() > 0) && (waited < limit)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_length.size() > 0)
+      fail($sformatf("%0d frames still expected %0d cycles after %s", expect_length.size(), limit, what));
+  endtask
+
+  task automatic wait_out_valid(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!out_valid && (waited < limit)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!out_valid)
+      fail($sformatf("no output beat %0d cycles after %s", limit, what));
+  endtask
+
+  task automatic configure_flow();
+    cfg_write_word(ADDR_SA_LO, FLOW_WORD[31:0]);
+    cfg_write_word(ADDR_SA_HI, FLOW_WORD[63:32]);
+    cfg_write_word(ADDR_RULE0_CTRL, (32'(SC_INDEX) << 16) | 32'h1);
+    wait_idle(8, "the flow's table and rule writes");
+  endtask
+
+  // ==========================================================================
+  // Back-to-back streams
+  // ==========================================================================
+  // Every frame of a stream of one length leaves within 18 cycles of its
+  // first beat, and the output sends one beat in every cycle from the first
+  // beat of the stream to its last. The lengths of three beats with 49 to 64
+  // bytes in the last beat make each frame's end known before its lookup
+  // result, so the reserve is released only when the result arrives. Their
+  // streams run for 96 frames, six rounds of the 16 descriptor slots, because
+  // a reserve kept in one slot costs one beat of slack each round and a gap
+  // shows only once the slack is used up.
+  task automatic stream(input int length, input bit bypass, input int count);
+    logic [7:0] bytes [$];
+    int         beats_owed;
+    string      kind;
+    string      what;
+    kind = bypass ? "bypass" : "protected";
+    what = $sformatf("a stream of %0d %0d-byte %s frames", count, length, kind);
+    wait_idle(20, "the previous stream");
+    repeat (4) @(posedge clk);
+    out_beats      = 0;
+    out_beat_first = -1;
+    out_beat_last  = -1;
+    latency_worst  = 0;
+    beats_owed     = 0;
+    #(hold_ns);
+    for (int n = 0; n < count; n++) begin
+      random_frame(length, bytes);
+      expect_frame(bytes, bypass);
+      beats_owed += (length + (bypass ? 0 : 8) + 63) / 64;
+      send_frame(bytes);
+    end
+    wait_checked(200, what);
+    if (out_beats != beats_owed)
+      fail($sformatf("%s left in %0d beats, expected %0d", what, out_beats, beats_owed));
+    else if (out_beat_last - out_beat_first + 1 != out_beats)
+      fail($sformatf("%s took %0d cycles for %0d output beats", what, out_beat_last - out_beat_first + 1,
+                     out_beats));
+    $display("%s: %0d output beats, first-beat latency at most %0d cycles", what, out_beats, latency_worst);
+  endtask
+
+  task automatic test_back_to_back();
+    wait_idle(8, "reset");
+    checking      = 1;
+    check_latency = 1;
+
+    // Bypass: rules are disabled after reset
+    stream(192, 1, 96);
+    stream(180, 1, 16);
+    stream(128, 1, 16);
+    stream(64, 1, 24);
+
+    // Protected under the flow's SC
+    configure_flow();
+    pn_expected = pn_next;
+    stream(180, 0, 96);
+    stream(120, 0, 16);
+    stream(100, 0, 16);
+    stream(64, 0, 16);
+    wait_idle(20, "the last stream");
+  endtask
+
+  // ==========================================================================
+  // Output stalled across rst_n
+  // ==========================================================================
+  // out_ready is low from power-up until the first frame waits in the output
+  // register, and again from a beat held in mid-traffic through rst_n until
+  // the first frame after release waits there. Every beat is then checked.
+  task automatic test_stall_reset();
+    logic [7:0] bytes [$];
+
+    // First frames after power-up
+    wait_idle(8, "reset");
+    checking = 1;
+    configure_flow();
+    pn_expected = pn_next;
+    @(posedge clk);
+    #(hold_ns);
+    random_frame(100, bytes);
+    expect_frame(bytes, 0);
+    send_frame(bytes);
+    random_frame(64, bytes);
+    expect_frame(bytes, 0);
+    send_frame(bytes);
+    wait_out_valid(40, "the first frames");
+    repeat (8) @(posedge clk);
+    #(hold_ns);
+    out_ready = 1'b1;
+    wait_checked(60, "the first frames");
+
+    // A protected beat held in the output register at rst_n
+    wait_idle(20, "the first frames");
+    @(posedge clk);
+    #(hold_ns);
+    for (int n = 0; n < 3; n++) begin
+      random_frame(120, bytes);
+      expect_frame(bytes, 0);
+      send_frame(bytes);
+    end
+    wait_out_valid(40, "the frames before rst_n");
+    #(hold_ns);
+    out_ready = 1'b0;
+    repeat (2) @(posedge clk);
+    wait_out_valid(8, "out_ready fell");
+    repeat (4) @(posedge clk);
+    #(hold_ns);
+    rst_n = 1'b0;
+    expect_bytes.delete();
+    expect_length.delete();
+    expect_bypass.delete();
+    expect_pn.delete();
+    repeat (5) @(posedge clk);
+    #(hold_ns);
+    rst_n = 1'b1;
+
+    // Rules are disabled again, so the first frames after release bypass
+    repeat (4) @(posedge clk);
+    #(hold_ns);
+    if (out_valid)
+      fail("out_valid high after rst_n before any frame was sent");
+    for (int n = 0; n < 2; n++) begin
+      random_frame(100, bytes);
+      expect_frame(bytes, 1);
+      send_frame(bytes);
+    end
+    wait_out_valid(40, "the frames after rst_n");
+    repeat (8) @(posedge clk);
+    #(hold_ns);
+    out_ready = 1'b1;
+    wait_checked(60, "the frames after rst_n");
+
+    // Protected again once the rule is rewritten, output stalled from idle
+    #(hold_ns);
+    out_ready = 1'b0;
+    configure_flow();
+    pn_expected = pn_next;
+    @(posedge clk);
+    #(hold_ns);
+    random_frame(64, bytes);
+    expect_frame(bytes, 0);
+    send_frame(bytes);
+    wait_out_valid(40, "a protected frame after rst_n");
+    repeat (8) @(posedge clk);
+    #(hold_ns);
+    out_ready = 1'b1;
+    wait_checked(60, "a protected frame after rst_n");
+    wait_idle(20, "the last frame");
+    if (frames_checked != 5)
+      fail($sformatf("%0d frames checked, expected 5", frames_checked));
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -751,15 +1082,19 @@ module secy_port_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     hold_ns = period_ns / 4.0;
+    if (test_name == "stall_reset")
+      out_ready = 1'b0;
     repeat (6) @(posedge clk);
     #(hold_ns);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
     case (test_name)
-      "handshake": test_handshake();
-      "stuck_bit": test_stuck_bit();
-      "sc_reads":  test_sc_reads();
-      default:     fail($sformatf("unknown test '%s'", test_name));
+      "handshake":     test_handshake();
+      "stuck_bit":     test_stuck_bit();
+      "sc_reads":      test_sc_reads();
+      "back_to_back":  test_back_to_back();
+      "stall_reset":   test_stall_reset();
+      default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (4) @(posedge clk);
     finish_run();
