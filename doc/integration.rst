@@ -286,12 +286,17 @@ FF      155.7 / 160.8 ps      220.1 / 230.1 ps
 ======  ====================  ====================
 
 The top's clock tree balances each copy as a whole. Every partition pin gets
-a buffer of its own beside it, and a pin more than 12 ps ahead of the
-latest is delayed to it. Delay buffers ahead of the top's register tree then bring the
-partitions' registers (pin arrival plus the model's internal latency at SS)
-to the mean arrival of the top's registers (``flow/common/partition_clocks.tcl``).
-On placement parasitics the four copies came within 10.6 ps of each other
-and 2.3 ps of the top's mean at SS (run top-cts-04).
+a buffer of its own beside it, and the partitions' branch shares the trunk of
+the top's register tree up to the register tree's root. On a global route, at
+SS and FF, delay buffers then bring the partitions' registers (pin arrival
+plus the model's internal latency at that corner) as near as they can to the
+mean arrival of the top's registers at both corners
+(``flow/common/partition_clocks.tcl``). On the global route of a top built on
+the views of run port-route-14's global route, read one corner per session,
+the copies came between +8.6 and +18.7 ps of the top's mean at SS and
+between +24.3 and +26.4 ps at FF; the earlier SS-only balance gave -5.5 to
++5.6 ps and +31.0 to +34.5 ps. These figures rest on the partition's
+global-route views and are estimates.
 
 5. Resets
 =========

@@ -584,18 +584,32 @@ on the net at a partition's ``clk`` pin.
 In the partition, the tree builder hangs the clock gates on one branch and
 the ungated registers on another (the net ``clk_regs``), and balances the two
 with delay buffers ahead of the register branch. Those buffers are then taken
-out or added until the mean arrival of the ungated registers lies within
-12 ps of that of the gated ones at SS (``flow/common/register_balance.tcl``).
-Every port register is ungated, and sign-off holds port registers within
-30 ps of the mean arrival of all registers.
+out or added until the mean arrival of the ungated registers lies as near as
+one buffer allows to 10 ps after that of the gated ones at SS
+(``flow/common/register_balance.tcl``). Every port register is ungated, and
+sign-off holds port registers within 30 ps of the mean arrival of all
+registers. The ungated registers capture ``out_ready``, whose budget leaves
+the least time of any input, so they are set late on purpose. A window of
+12 ps either side of zero gave +9.3 ps in run port-route-13 and -9.2 ps in
+the next build, and 18 ps of setup at global route went with it.
 
 At the top, the tree builder puts the four partition pins on a macro tree
 of their own. Each pin then gets a buffer beside it, which clocks nothing
-else. The outer partitions' feeds cross the inner partitions on M7 without
-a repeater. A pin more than 12 ps ahead of the latest is delayed to it, and
-delay buffers ahead of the register tree bring the partitions' registers
-(pin arrival plus the internal latency of the slow view) to the mean arrival
-of the top's registers, within 12 ps (``flow/common/partition_clocks.tcl``). The constraints are read again once
+else. The macro tree is moved from the clock port to the end of the tree
+builder's delay buffers, beside the register tree's root, so that both
+branches share that trunk, and only the delay buffers needed to keep every
+trunk wire within 30 um stay. Longer hops towards the pin buffers get
+repeaters, except over a macro; the outer partitions' feeds cross the inner
+partitions on M7 without one. The balance is then read on a global route
+with the routing stage's settings, at SS and FF, each corner with its own
+partition view's internal latency. A pin ahead of the latest by more than
+half a buffer's delay at both corners is delayed to it, and delay buffers
+ahead of the register tree, or on the partition trunk, are set so that the
+largest difference between a partition's registers and the mean of the
+top's registers at either corner is smallest (``flow/common/partition_clocks.tcl``).
+A wire's delay is nearly the same at both corners while a buffer's is about
+1.7 times longer at SS, so a long unbuffered wire in one branch only would
+clock the partitions early at SS and late at FF. The constraints are read again once
 the tree exists, because the port budgets count from the mean clock arrival,
 and only then are setup and hold repaired. Hold repair leaves the buffer tree
 of ``out_ready`` untouched and delays the few short branches instead, because
@@ -759,6 +773,13 @@ Every top scan port therefore passes through a partition, and the top's
 flip-flops all sit on the four chains that carry the partitions' short
 segments. ``SCAN_CHAINS`` is a local parameter of the partition's RTL. The top
 never overrides a partition parameter.
+
+The partition at commit f3d1ddf holds 13,644 flip-flops (run
+port-route-14), so ``m`` is (4 x 13,644 + 3,308) / 64 = 904.4 and
+``SCAN_CHAIN_LENGTH`` is 905. That run was still stitched with 899, as 15
+chains of 899 and a segment of 159, and the top's chains through its
+segments then came to 986 flip-flops, 9% over the mean, which the top's
+stitching rejects.
 
 The chains are stitched after global placement, at both levels, by
 ``flow/common/scan_stitch.tcl``. Flip-flops are taken in a serpentine over

@@ -40,6 +40,9 @@ port-route-11  secy_port  global (15)   -15.5        -1.30     n/a        0     
 top-route-03   secy_top   global (17)   -21.4        -0.06     -6.7       0         2,480   die 87,085
 port-route-11  secy_port  final (16)    -37.0        -2.79     +4.9       0         0       8,994 cells+macros, 54.40%
 port-route-12  secy_port  global (18)   -5.1         -0.006    +4.0       0         n/a     55%
+port-route-13  secy_port  global (18)   -14.3        -0.265    +9.1       0         24,158  55%
+port-route-14  secy_port  global (18)   -9.75        -0.122    +10.0      0         25,302  55%
+top-grt-05     secy_top   global (19)   -46.2        -0.192    +10.0      0         n/a     die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -89,4 +92,7 @@ DRC is the detailed router's count. (17) The global route after its repair,
 on partition views from port-route-11's global route, read in sessions of
 one corner (setup at SS, hold at FF); DRC is the detailed router's count
 after its second iteration, where the route was stopped. (18) The global route after its repair, as
-the flow reports it, with both corners in one session.
+the flow reports it, with both corners in one session; DRC is the detailed
+router's count after its first iteration. (19) The global route after its
+repair, on partition views from port-route-14's global route, read in
+sessions of one corner (setup at SS, hold at FF).

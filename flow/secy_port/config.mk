@@ -88,8 +88,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.62
 
-# m = (4 x 13,551 partition + 3,308 top flip-flops) / 64 chains = 898.6, so 899
-export SCAN_CHAIN_LENGTH     = 899
+# m = (4 x 13,644 partition + 3,308 top flip-flops) / 64 chains = 904.4, so 905
+export SCAN_CHAIN_LENGTH     = 905
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl

@@ -135,6 +135,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# partition_clocks.tcl reads the balance on a global route with the
+# routing stage's settings. The flow drops the routing layers from the
+# tree's stage, so they are passed under names of the project's own.
+export BALANCE_GRT_TCL    = $(TOP_FLOW)/grt_adjust.tcl
+export BALANCE_GRT_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
 # ============================================================================
 # Global routing
 # ============================================================================

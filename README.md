@@ -28,15 +28,19 @@ drop (0.52% and 0.53% against 0.4%). The top has not yet been built on the
 routed partition. A rehearsal on the partition's global route (run
 top-route-03) reached detailed routing and was stopped there.
 
-Commit b5d96f9 changes the RTL and the partition's grid for two of those
-causes (`runs/port-route-12.rst`). The output register and the SecTAG
-builder's carry lanes make each hold enable from an empty flag copy of its
-own, and the M2-to-M5 supply stacks sit on the M3 and M4 tracks. The
-partition rebuilt at that commit reached the global route with -5.1 ps of
-setup at one endpoint and +4.0 ps of hold (run port-route-12, the flow's
-figures), against -17.6 ps at 318 endpoints in port-route-11. Its detailed
-route, its sign-off run and the top on it have not yet finished, so the
-table below still gives port-route-11's sign-off figures.
+Commits b5d96f9 and f3d1ddf change the RTL, the partition's grid and its
+tree for the causes read since (`runs/port-route-12.rst` to
+`runs/port-route-14.rst`). The output register, the SecTAG builder's carry
+lanes and its release pointer take `out_ready` through their load and hold
+selects only, the ungated registers are set about 10 ps after the gated
+ones, one M5 pair stands beside each side of each SRAM halo for the IR
+drop, and a threshold-swap ECO runs on the routed database ahead of fill.
+The partition rebuilt at f3d1ddf reached the global route with -9.75 ps of
+setup at 52 endpoints (TNS -0.12 ns) and +10.0 ps of hold, with no overflow
+(run port-route-14, the flow's figures). Its detailed route was still running at this commit (25,302, 4,217 and
+3,485 violations after its first three iterations). The table below
+still gives port-route-11's sign-off figures, since no later partition has
+had a sign-off run.
 
 The table gives every target against its latest measured figure, with the
 run and commit it comes from.
@@ -71,25 +75,39 @@ What is closed since commit 1af5a63:
   against 286 ps at SS), which a top balanced to it turns into late
   partition registers.
 
+What is closed since commit 1aadae5:
+
+- The two surviving mutants of the partition's draw (the output register's
+  hold flag copies without reset, and an inverted slot compare in the beat
+  FIFO) are caught by two new bench runs, `stall_reset` and
+  `back_to_back` (`signoff run --only coverage,mutants` at f3d1ddf with the
+  bench of 9f8c5bd: no survivor).
+
 What is open, each with its cause in the run records:
 
-- Setup at the partition's `out_ready` paths (`runs/port-route-11.rst`,
-  section 6), and through the partition's model the same pins at the top,
-  where setup and hold both miss at `p*_out_ready` (`runs/top-route-03.rst`).
-  The fix at b5d96f9 is judged only at global routing so far
-  (`runs/port-route-12.rst`).
-- IR drop at the partition. The drop lies in the rows just west of each
-  SRAM, which end at the macro halo and are fed from one side only. One M5
-  pair beside each SRAM halo gave 0.33% and 0.31% on a grid rebuilt in
-  memory, but is not yet in the flow.
-- The route ECO is out of the flow: on the routed database the router
-  takes up every net again for a few changed ones, and threshold swaps
-  made through the resizer there dropped their nets' wires.
-- Detailed routing takes 3.5 hours. Supply via stacks off the M3 and M4
-  tracks and AO221x1 pin access cause 40% of the markers after the first
-  iteration. The grid fix is in b5d96f9. It took the first iteration's
-  count from 25,556 to 23,223 (run port-route-12), and that route has not
-  yet finished.
+- Setup at the partition's `out_ready` paths. At global route of
+  port-route-14 the worst is `out_ready` into the head slot copies of the
+  SecTAG builder (-9.75 ps). Routed and signed-off figures after b5d96f9 do
+  not exist yet. Through the partition's model the same pins miss at the
+  top (`runs/top-route-03.rst`).
+- IR drop at the partition. The side straps are in the flow since f3d1ddf
+  but have not been judged by a sign-off run (0.33% and 0.31% on a grid
+  rebuilt in memory, `runs/port-route-12.rst`).
+- The route ECO (`flow/secy_port/route_eco.tcl`) swaps threshold flavours
+  by master, which keeps every wire. It ran on a placed database only; its
+  first run on a routed one is in port-route-14.
+- Detailed routing takes about 3.5 hours. After the first two iterations
+  of port-route-14 (25,302 and 4,217 violations) the supply stacks are in
+  6.6% of the markers, against 21% in port-route-11. M2 end-of-line
+  keep-outs lead (1,218 of 4,217).
+- The top. Its clock balance is now chosen at SS and FF on a global route
+  (run top-grt-05, on views of port-route-14's global route): the
+  partitions' registers came within 26.4 ps of the top's mean at both
+  corners, but `p*_out_ready` misses setup at SS by 46.2 ps through the
+  partition's view. Port-route-14 was stitched with chains of 899, which
+  the top's stitching rejects; the partition's `SCAN_CHAIN_LENGTH` is 905
+  from the commit that records top-grt-05, so the next partition build is
+  needed before the top can be placed on it.
 - The top on the routed partition's views, its sign-off run, flat timing,
   the IR of both levels and release 1.0.
 
