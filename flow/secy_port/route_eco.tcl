@@ -15,13 +15,28 @@ set block [ord::get_db_block]
 # Parasitics and constraints
 # ============================================================================
 
-# The constraints are read again between two reads of the parasitics, since
-# their port budgets count from the mean register clock arrival and their
-# loads are timed right only once the parasitics are read after them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The parasitics are extracted in a session of their own. extract_parasitics
+# rewrites the nets' wires in the database (2,774,771 wire entries became
+# 518,375 in run port-route-14), and a database written after it lost the
+# router's patches and short segments: sign-off then found 14,420 M2
+# minimum-area and 7,960 corner-spacing faults and nine shapes missing from
+# the GDS. The constraints are read again between two reads of the
+# parasitics, since their port budgets count from the mean register clock
+# arrival and their loads are timed right only once the parasitics are read
+# after them.
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $eco_spef
+set extract_script $::env(RESULTS_DIR)/5_2_route_eco_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $::env(RESULTS_DIR)/5_2_route.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $eco_spef"
+close $script
+file delete $eco_spef
+exec openroad -no_splash -exit -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
+if {![file exists $eco_spef]} {
+    error "route_eco.tcl: extraction wrote no $eco_spef"
+}
 read_spef $eco_spef
 
 set ::clock_tree_built 1
