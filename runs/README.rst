@@ -43,6 +43,7 @@ port-route-12  secy_port  global (18)   -5.1         -0.006    +4.0       0     
 port-route-13  secy_port  global (18)   -14.3        -0.265    +9.1       0         24,158  55%
 port-route-14  secy_port  global (18)   -9.75        -0.122    +10.0      0         25,302  55%
 top-grt-05     secy_top   global (19)   -46.2        -0.192    +10.0      0         n/a     die 87,085
+port-route-14  secy_port  final (20)    -7.9         -0.098    +5.0       0         0       9,103 cells+macros, 55.05%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -95,4 +96,7 @@ after its second iteration, where the route was stopped. (18) The global route a
 the flow reports it, with both corners in one session; DRC is the detailed
 router's count after its first iteration. (19) The global route after its
 repair, on partition views from port-route-14's global route, read in
-sessions of one corner (setup at SS, hold at FF).
+sessions of one corner (setup at SS, hold at FF). (20) The whole sign-off
+run at commit 14713d8 on the finished database after the threshold-swap
+route ECO (setup at SS, hold at FF, worst over the four modes); DRC is the
+detailed router's count.
