@@ -242,7 +242,7 @@ on the output uses a registered copy of ``out_ready``. The placed setup WNS is
 port-place-01).
 
 The FIFO's read pointer and the two halves of its one-hot select, the
-output register, the SecTAG builder's carry lanes and its release pointer are load-enable
+output register, the SecTAG builder's carry lanes, its release pointer and its two head slot copies are load-enable
 registers on the ungated clock (``secy_load_register``). Each register bit is
 one AND-OR gate, selected by the load enable and by its inverse, the hold
 enable. Both enables are made in one gate each from ``out_ready`` and their
@@ -254,7 +254,9 @@ from the load enable, and ``out_ready`` passed three gates to their D inputs.
 That path set the partition's setup WNS at sign-off (-37.0 ps at SS, into
 ``out_bytes``). The release pointer was a plain enabled counter until run
 port-route-13, where synthesis folded ``out_ready`` into the increment's
-carry chain, six gates from the pin (-14.3 ps at global route). Clock gates in this
+carry chain, six gates from the pin (-14.3 ps at global route). The head
+slot copies followed after run port-route-14, whose sign-off read -7.9 ps
+from ``out_ready`` through their rotate enable. Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 

@@ -150,50 +150,83 @@ module secy_tag_builder #(
   always_ff @(posedge clk) begin
     if (group_load[FRAME_GROUP]) begin
       if (!rst_sync_n) begin
-        extra_pending        <= 1'b0;
-        dropping             <= 1'b0;
-        head_select_lookup   <= SLOTS'(1);
-        head_select_response <= SLOTS'(1);
+        extra_pending <= 1'b0;
+        dropping      <= 1'b0;
       end else if (extra_pending) begin
         extra_pending <= 1'b0;
       end else if (consume) begin
         extra_pending <= overflow & ~drop_beat;
         dropping      <= drop_beat & ~head_eop;
-        if (head_sop) begin
-          head_select_lookup   <= {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]};
-          head_select_response <= {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]};
-        end
       end
     end
   end
 
-  // Release pointer
-  // The increment is made from the pointer alone, and out_ready reaches the
-  // pointer through its load and hold selects only. Synthesis had folded
-  // out_ready into the increment's carry chain, six gates from the pin
-  // (-14.3 ps at global route, run port-route-13). The hold select has an
-  // empty flag copy of its own, as the carry lanes do.
-  logic                           pointer_hold_empty;
-  (* keep *) logic                pointer_load;
-  (* keep *) logic                pointer_hold;
+  // Release pointer and head slot copies
+  // Each steps from its own value alone, and out_ready reaches it through
+  // its load and hold selects only, each select with an empty flag copy of
+  // its own. Synthesis had folded out_ready into the pointer's increment,
+  // six gates from the pin (-14.3 ps at global route, run port-route-13),
+  // and into the slot copies' rotate enable, six gates as well (-7.9 ps at
+  // sign-off, run port-route-14).
+  localparam int STEP_POINTER  = 0;
+  localparam int STEP_LOOKUP   = 1;
+  localparam int STEP_RESPONSE = 2;
+  localparam int STEPS         = 3;
+
+  logic [STEPS-1:0]               step_load_empty;
+  logic [STEPS-1:0]               step_hold_empty;
+  (* keep *) logic [STEPS-1:0]    step_load;
+  (* keep *) logic [STEPS-1:0]    step_hold;
   logic [SLOT_BITS:0]             pointer_next;
+  logic [SLOTS-1:0]               lookup_next;
+  logic [SLOTS-1:0]               response_next;
 
   always_ff @(posedge clk) begin
-    pointer_hold_empty <= ~rst_sync_n | (~emit & (out_ready | pointer_hold_empty));
+    step_load_empty <= {STEPS{~rst_sync_n}} |
+                       ({STEPS{~emit}} & ({STEPS{out_ready}} | step_load_empty));
+    step_hold_empty <= {STEPS{~rst_sync_n}} |
+                       ({STEPS{~emit}} & ({STEPS{out_ready}} | step_hold_empty));
   end
 
-  assign pointer_load = ((out_ready | output_empty[FRAME_GROUP]) & consume & head_sop) | ~rst_sync_n;
-  assign pointer_hold = ~(((out_ready | pointer_hold_empty) & consume & head_sop) | ~rst_sync_n);
-  assign pointer_next = {(SLOT_BITS + 1){rst_sync_n}} & (release_pointer + 1'b1);
+  for (genvar k = 0; k < STEPS; k++) begin : g_step
+    assign step_load[k] = ((out_ready | step_load_empty[k]) & consume & head_sop) | ~rst_sync_n;
+    assign step_hold[k] = ~(((out_ready | step_hold_empty[k]) & consume & head_sop) | ~rst_sync_n);
+  end
+
+  assign pointer_next  = {(SLOT_BITS + 1){rst_sync_n}} & (release_pointer + 1'b1);
+  assign lookup_next   = rst_sync_n ? {head_select_lookup[SLOTS-2:0], head_select_lookup[SLOTS-1]}
+                                    : SLOTS'(1);
+  assign response_next = rst_sync_n ? {head_select_response[SLOTS-2:0], head_select_response[SLOTS-1]}
+                                    : SLOTS'(1);
 
   secy_load_register #(
     .WIDTH (SLOT_BITS + 1)
   ) u_release_pointer (
     .clk   (clk),
-    .load  (pointer_load),
-    .hold  (pointer_hold),
+    .load  (step_load[STEP_POINTER]),
+    .hold  (step_hold[STEP_POINTER]),
     .next  (pointer_next),
     .value (release_pointer)
+  );
+
+  secy_load_register #(
+    .WIDTH (SLOTS)
+  ) u_select_lookup (
+    .clk   (clk),
+    .load  (step_load[STEP_LOOKUP]),
+    .hold  (step_hold[STEP_LOOKUP]),
+    .next  (lookup_next),
+    .value (head_select_lookup)
+  );
+
+  secy_load_register #(
+    .WIDTH (SLOTS)
+  ) u_select_response (
+    .clk   (clk),
+    .load  (step_load[STEP_RESPONSE]),
+    .hold  (step_hold[STEP_RESPONSE]),
+    .next  (response_next),
+    .value (head_select_response)
   );
 
   // Each carry bit is one AND-OR gate in secy_load_register, which

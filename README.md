@@ -25,7 +25,9 @@ partition are setup at SS (-7.9 ps at 30 endpoints, from `out_ready`), slew
 at 29 scan inputs, and the skew of the beat FIFO's select flip-flops
 (67.5 ps after the mean against 45.5 ps); the pending list holds each with
 its cause. That run ended SIGNOFF FAIL only because the IR row on the
-pending list no longer covered a miss, and the row was removed after it.
+pending list no longer covered a miss. With the row removed, the whole run
+at 361db5d ended SIGNOFF OPEN with 26 checks passed, the record check
+among them, and slack, clocks and electrical open.
 The top has been built on this partition's global-route views to global
 route only (run top-grt-05), with a clock balance chosen at SS and FF.
 
@@ -72,9 +74,12 @@ What is open, each with its cause in the run records:
 
 - Partition setup at SS, -7.9 ps at 30 endpoints from `out_ready` into the
   SecTAG builder's head slot copies, whose rotate enable synthesis builds
-  with `out_ready` inside it. The same load-register form as the release
-  pointer's is the next fix. Through the partition's model the same pins
-  miss at the top.
+  with `out_ready` inside it. The commit after 361db5d gives the copies the
+  release pointer's load-register form (bench, coverage and mutants pass on
+  it); the partition has not been built with it, so a sign-off run at that
+  commit reads its RTL against port-route-14's netlist and fails `rtl`
+  until `make` rebuilds the partition. Through the partition's model the
+  same pins miss at the top.
 - Port skew at the beat FIFO's select flip-flops (67.5 ps after the mean
   at SS against 45.5 ps), from their two skew buffers on top of the ungated
   registers' new 10 ps target.
