@@ -119,8 +119,10 @@ session) reads -8.54 ps of setup.
 ===========
 
 The whole sign-off run at commit 14713d8 on the finished database ended
-SIGNOFF FAIL with 24 checks passed; IR failed only because its pending row
-no longer covered a miss, and the row was removed afterwards.
+SIGNOFF FAIL with 24 checks passed. IR failed only because its pending row
+no longer covered a miss, and clocks because the port skew miss had no
+row; both rows were put right, and the whole run at 361db5d then ended
+SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open.
 
 ===============  ========================================  ========================================
 Check            port-route-11 (b01fe55)                   port-route-14 (14713d8)

@@ -24,8 +24,9 @@ equivalence, gate-level simulation and mutants among them. Open at the
 partition are setup at SS (-7.9 ps at 30 endpoints, from `out_ready`), slew
 at 29 scan inputs, and the skew of the beat FIFO's select flip-flops
 (67.5 ps after the mean against 45.5 ps); the pending list holds each with
-its cause. That run ended SIGNOFF FAIL only because the IR row on the
-pending list no longer covered a miss. With the row removed, the whole run
+its cause. That run ended SIGNOFF FAIL because the IR row on the pending
+list no longer covered a miss and the port skew miss had no row. With both
+rows put right, the whole run
 at 361db5d ended SIGNOFF OPEN with 26 checks passed, the record check
 among them, and slack, clocks and electrical open.
 The top has been built on this partition's global-route views to global
