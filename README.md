@@ -119,8 +119,8 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit 915ff3f
-in 13.5 minutes, while the partition's detailed route shared the machine.
+self-test. From a clean clone with an empty HOME it passed at commit 1d62b36
+in 12.8 minutes, while a partition build shared the machine.
 
 ## Make targets
 
