@@ -44,6 +44,7 @@ port-route-13  secy_port  global (18)   -14.3        -0.265    +9.1       0     
 port-route-14  secy_port  global (18)   -9.75        -0.122    +10.0      0         25,302  55%
 top-grt-05     secy_top   global (19)   -46.2        -0.192    +10.0      0         n/a     die 87,085
 port-route-14  secy_port  final (20)    -7.9         -0.098    +5.0       0         0       9,103 cells+macros, 55.05%
+port-route-15  secy_port  global (18)   -2.0         -0.009    -3.7       0         n/a     55%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global

@@ -77,9 +77,12 @@ What is open, each with its cause in the run records:
   SecTAG builder's head slot copies, whose rotate enable synthesis builds
   with `out_ready` inside it. The commit after 361db5d gives the copies the
   release pointer's load-register form (bench, coverage and mutants pass on
-  it); the partition has not been built with it, so a sign-off run at that
+  it). Built with it, the partition reached the global route with -2.0 ps
+  of setup at 9 endpoints and -3.7 ps of hold at the beat FIFO's select
+  flip-flops (run port-route-15, the flow's figures); its detailed route
+  and sign-off have not been run to their end, so a sign-off run at that
   commit reads its RTL against port-route-14's netlist and fails `rtl`
-  until `make` rebuilds the partition. Through the partition's model the
+  until the partition is rebuilt. Through the partition's model the
   same pins miss at the top.
 - Port skew at the beat FIFO's select flip-flops (67.5 ps after the mean
   at SS against 45.5 ps), from their two skew buffers on top of the ungated
