@@ -5,9 +5,10 @@
 # The kit's three threshold flavours of a cell share its footprint and pin
 # shapes and differ only in the implant layer, so a swap changes no wire.
 # The routed nets stay exactly as the detailed router left them, and no
-# incremental route runs. Setup misses at SS take faster flavours and hold
-# misses at FF slower ones, each only where the other check keeps its
-# margin. The stage runs ahead of filler placement.
+# incremental route runs. Pins near their slew limit get a faster driver,
+# setup misses at SS take faster flavours and hold misses at FF slower
+# ones, each only where the other check keeps its margin. The stage runs
+# ahead of filler placement.
 
 set block [ord::get_db_block]
 
@@ -55,6 +56,14 @@ set setup_guard   25.0
 set slvt_max_pct  30.0
 set round_limit   8
 set path_limit    400
+# Pins whose slew at the slow corner lies within this margin of their limit
+# get a faster driver. Sign-off read the worst beat FIFO scan input 0.04 ps
+# from this session's figure in run port-route-14, so the margin is for the
+# last swap's own effect on its neighbours, not for the extraction.
+set slew_margin   20.0
+set slew_report_count 4000
+# A round that costs the other check more than this is undone
+set round_tolerance 1.0
 
 set flavours {R L SL}
 
@@ -107,19 +116,206 @@ proc eco_path_drivers {path_ends} {
     return $drivers
 }
 
+# The timer updates a swapped cell's delays incrementally. In run
+# port-route-14 and in the first run of this slew stage it then read setup
+# at -1,392.7 and -1,652.0 ps after one round and about -3 ps after the
+# next, and once it crashed in the following path search (signal 11 in
+# sta::Path::vertex). Every round therefore ends by invalidating all delays,
+# so that the next query times the whole design afresh.
+proc eco_retime {} {
+    sta::delays_invalid
+}
+
+# Undoes a round's swaps: each entry is an instance and its master before
+proc eco_undo {swaps} {
+    foreach swap [lreverse $swaps] {
+        lassign $swap inst master
+        if {![$inst swapMaster $master]} {
+            error "route_eco.tcl: cannot restore [$inst getName] to [$master getName]"
+        }
+    }
+    eco_retime
+}
+
+# Pins within the margin of their slew limit at any corner, parsed from the
+# timer's own report of the worst pins. Every line of the report must parse;
+# a report that fills the count may hide more pins and stops the stage.
+proc eco_slew_pins {margin count} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -max_count $count} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "route_eco.tcl: slew report failed: $message"
+    }
+    if {![regexp -line {^max slew$} $text]} {
+        error "route_eco.tcl: slew report has no max slew section"
+    }
+    set pins {}
+    set rows 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+            || [regexp {^(Corner|Scene):\s*\S+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line \
+                -> name limit slew slack]} {
+            error "route_eco.tcl: slew report line not understood: $line"
+        }
+        incr rows
+        if {$slack < $margin} {
+            lappend pins [list $name $slew $limit]
+        }
+    }
+    if {$rows >= $count && [llength $pins] == $rows} {
+        error "route_eco.tcl: all $rows reported pins are within the slew margin; raise the count"
+    }
+    return $pins
+}
+
+# After a round, the other check may not lose more than the tolerance below
+# both its value before the round and its target. Otherwise the worst path
+# of that check is printed, for the record, and the round is undone. In run
+# port-route-14 the stage read setup at -1,392.7 ps after a hold round and
+# -3.2 ps after the next, which no swap of a few hundred ps explains.
+# It returns whether the round was undone and the change in the SLVT count
+# that undoing made. Hook scripts are sourced inside a procedure, so the
+# counts travel by value.
+proc eco_guard {label min_max before now target tolerance swaps} {
+    if {$now >= $before - $tolerance || $now >= $target} {
+        return [list 0 0 {}]
+    }
+    set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+    puts [format "route_eco.tcl: %s took %s from %.1f to %.1f ps; its worst path:" \
+        $label $check $before $now]
+    report_checks -path_delay $min_max -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+    set slvt_change 0
+    foreach swap $swaps {
+        lassign $swap inst master
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt_change -1
+        }
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_change
+        }
+    }
+    eco_undo $swaps
+    return [list 1 $slvt_change [eco_report "$label undone ([llength $swaps] swaps),"]]
+}
+
+# Prints and returns the worst setup and hold slack. Each round starts from
+# the figures of the last report: an extra hold query between a report and
+# the next path search crashed the timer in a test of this stage (signal 11
+# in sta::Path::vertex).
 proc eco_report {label} {
-    puts [format "route_eco.tcl: %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label \
-        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+    set setup [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set hold [worst_slack -min]
+    puts [format "route_eco.tcl: %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label $setup $tns $hold]
+    return [list $setup $hold]
 }
 
 # ============================================================================
 # Setup: faster flavours
 # ============================================================================
 
-eco_report "before"
+set last [eco_report "before"]
 lassign [eco_logic_counts $block] cell_count slvt_count
 set faster_count 0
 set slower_count 0
+
+# ============================================================================
+# Slew: faster drivers
+# ============================================================================
+
+# The scan stitch joins some flip-flops of a clock gate's group that lie up
+# to 60 um apart in one row, and an SDFHx1 output then drives the routed
+# wire (25 fF) to the next scan input with a slew over the limit (361 ps
+# against 320 at SS in run port-route-14; the global-route estimate read
+# them under it). A faster flavour of the driver, same footprint and pins,
+# drives the same wire harder. Hold at the driver's output keeps its guard,
+# as in the setup rounds below. A pin whose driver is already SLVT, or is
+# a port, is listed and left.
+
+set slew_faster 0
+set slew_swapped [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    set near [eco_slew_pins $slew_margin $slew_report_count]
+    puts [format "route_eco.tcl: slew round %d, %d pins within %.0f ps of their limit" \
+        $round [llength $near] $slew_margin]
+    if {![llength $near]} {
+        break
+    }
+    set done [dict create]
+    set swapped 0
+    foreach entry $near {
+        lassign $entry name slew limit
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            # A port: its driver is outside the partition
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps (limit $limit), a port, left"
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {$driver eq ""} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps (limit $limit), driven by a port, left"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set inst_name [$inst getName]
+        if {[dict exists $done $inst_name]} {
+            continue
+        }
+        dict set done $inst_name 1
+        set parts [eco_flavour [[$inst getMaster] getName]]
+        if {![llength $parts]} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps, driver $inst_name has no flavours, left"
+            continue
+        }
+        lassign $parts stem flavour
+        set rank [lsearch $flavours $flavour]
+        if {$rank == [llength $flavours] - 1} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps, driver $inst_name already SLVT, left"
+            continue
+        }
+        if {[get_property $driver slack_min] < $hold_guard} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps, driver $inst_name within the hold guard, left"
+            continue
+        }
+        set next [lindex $flavours [expr {$rank + 1}]]
+        if {$next eq "SL" && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_max_pct} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps, SLVT share reached, left"
+            continue
+        }
+        set master [[ord::get_db] findMaster "$stem$next"]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+            continue
+        }
+        dict set slew_swapped $inst_name 1
+        if {$next eq "SL"} {
+            incr slvt_count
+        }
+        incr swapped
+    }
+    incr slew_faster $swapped
+    eco_retime
+    set last [eco_report "slew round $round, $swapped faster,"]
+    if {!$swapped} {
+        break
+    }
+}
+set near [eco_slew_pins $slew_margin $slew_report_count]
+puts [format "route_eco.tcl: %d drivers faster for slew, %d pins still within %.0f ps of their limit" \
+    $slew_faster [llength $near] $slew_margin]
+foreach entry $near {
+    lassign $entry name slew limit
+    puts [format "route_eco.tcl: slew left at %s: %.1f ps (limit %s)" $name $slew $limit]
+}
 
 for {set round 0} {$round < $round_limit} {incr round} {
     set path_ends [find_timing_paths -path_delay max -group_path_count $path_limit \
@@ -128,6 +324,8 @@ for {set round 0} {$round < $round_limit} {incr round} {
         break
     }
 
+    lassign $last setup_before hold_before
+    set swaps {}
     set swapped 0
     foreach driver [eco_path_drivers $path_ends] {
         lassign $driver inst pin
@@ -150,16 +348,26 @@ for {set round 0} {$round < $round_limit} {incr round} {
             continue
         }
         set master [[ord::get_db] findMaster "$stem$next"]
+        set before_master [$inst getMaster]
         if {$master eq "NULL" || ![$inst swapMaster $master]} {
             continue
         }
+        lappend swaps [list $inst $before_master]
         if {$next eq "SL"} {
             incr slvt_count
         }
         incr swapped
     }
+    eco_retime
+    set last [eco_report "setup round $round, $swapped faster,"]
+    lassign [eco_guard "setup round $round" min $hold_before [lindex $last 1] $hold_target $round_tolerance $swaps] \
+        undone slvt_change after_undo
+    incr slvt_count $slvt_change
+    if {$undone} {
+        set last $after_undo
+        break
+    }
     incr faster_count $swapped
-    eco_report "setup round $round, $swapped faster,"
     if {!$swapped} {
         break
     }
@@ -176,6 +384,8 @@ for {set round 0} {$round < $round_limit} {incr round} {
         break
     }
 
+    lassign $last setup_before hold_before
+    set swaps {}
     set swapped 0
     foreach driver [eco_path_drivers $path_ends] {
         lassign $driver inst pin
@@ -189,21 +399,36 @@ for {set round 0} {$round < $round_limit} {incr round} {
             continue
         }
 
+        # A driver made faster for slew stays so
+        if {[dict exists $slew_swapped [$inst getName]]} {
+            continue
+        }
+
         # Setup through the driver keeps its guard
         if {[get_property $pin slack_max] < $setup_guard} {
             continue
         }
         set master [[ord::get_db] findMaster "$stem[lindex $flavours [expr {$rank - 1}]]"]
+        set before_master [$inst getMaster]
         if {$master eq "NULL" || ![$inst swapMaster $master]} {
             continue
         }
+        lappend swaps [list $inst $before_master]
         if {$flavour eq "SL"} {
             incr slvt_count -1
         }
         incr swapped
     }
+    eco_retime
+    set last [eco_report "hold round $round, $swapped slower,"]
+    lassign [eco_guard "hold round $round" max $setup_before [lindex $last 0] $setup_target $round_tolerance $swaps] \
+        undone slvt_change after_undo
+    incr slvt_count $slvt_change
+    if {$undone} {
+        set last $after_undo
+        break
+    }
     incr slower_count $swapped
-    eco_report "hold round $round, $swapped slower,"
     if {!$swapped} {
         break
     }
@@ -211,4 +436,11 @@ for {set round 0} {$round < $round_limit} {incr round} {
 
 puts [format "route_eco.tcl: %d cells faster, %d slower, SLVT %.2f%% of %d cells" \
     $faster_count $slower_count [expr {100.0 * $slvt_count / $cell_count}] $cell_count]
-eco_report "after"
+set last [eco_report "after"]
+set over 0
+foreach entry [eco_slew_pins 0.0 $slew_report_count] {
+    lassign $entry name slew limit
+    puts [format "route_eco.tcl: slew over the limit at %s: %.1f ps (limit %s)" $name $slew $limit]
+    incr over
+}
+puts "route_eco.tcl: $over pins over their slew limit after the stage"
