@@ -95,23 +95,36 @@ proc eco_logic_counts {block} {
     return [list $cells $slvt]
 }
 
-# Driver instances on the paths to the given endpoints, worst first
+# Driver instances on the data paths to the given endpoints, worst first.
+# A path's pins begin with its clock network, whose buffers and clock gates
+# are left alone: in the first run of this stage on port-route-15, a hold
+# round slowed clock buffers ahead of the register that the port budgets
+# count from, every input path moved with it, and setup fell from -8.7 to
+# -22.9 ps (the guard undid the round).
 proc eco_path_drivers {path_ends} {
+    # The pins are gathered first, and nothing else is asked of the timer
+    # until all are: a query that searches the clock network (the
+    # pin's clocks) between two paths stopped the timer with an assertion.
+    set path_pins {}
+    foreach path_end $path_ends {
+        lappend path_pins {*}[[$path_end path] pins]
+    }
     set seen [dict create]
     set drivers {}
-    foreach path_end $path_ends {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set inst_name [$inst getName]
-            if {[dict exists $seen $inst_name]} {
-                continue
-            }
-            dict set seen $inst_name 1
-            lappend drivers [list $inst $pin]
+    foreach pin $path_pins {
+        if {[get_property $pin direction] ne "output"} {
+            continue
         }
+        if {[llength [get_property $pin clocks]]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set inst_name [$inst getName]
+        if {[dict exists $seen $inst_name]} {
+            continue
+        }
+        dict set seen $inst_name 1
+        lappend drivers [list $inst $pin]
     }
     return $drivers
 }
@@ -264,6 +277,10 @@ for {set round 0} {$round < 3} {incr round} {
         }
         if {$driver eq ""} {
             puts "route_eco.tcl: slew $name [format %.1f $slew] ps (limit $limit), driven by a port, left"
+            continue
+        }
+        if {[llength [get_property $driver clocks]]} {
+            puts "route_eco.tcl: slew $name [format %.1f $slew] ps (limit $limit), a clock net, left"
             continue
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
