@@ -123,6 +123,18 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.040]
 output_ns = [0.0, 4.040]
 
+# The beat FIFO's read-select copies capture out_ready, whose budget leaves
+# the least time of any input (630 ps of the period). The clock-tree stage
+# (register_balance.tcl) clocks each copy through two buffers after its
+# leaf, so that they capture later than the port registers' mean, by up to
+# 67.5 ps at SS in run port-route-14 against the 45.5 ps that the skew
+# check allows. The partition's timing views carry that clock arrival into
+# the top's timing, and flat timing reads it from the routed clock tree,
+# so the top's budget for out_ready is timed against the real capture edge.
+[[timing.offset]]
+name   = ["u_beat_fifo/g_select*"]
+reason = "read-select copies clocked late on purpose, so that out_ready (630 ps budget) has time to reach them"
+
 # ============================================================================
 # Test insertion and crossings
 # ============================================================================
