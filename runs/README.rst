@@ -45,6 +45,7 @@ port-route-14  secy_port  global (18)   -9.75        -0.122    +10.0      0     
 top-grt-05     secy_top   global (19)   -46.2        -0.192    +10.0      0         n/a     die 87,085
 port-route-14  secy_port  final (20)    -7.9         -0.098    +5.0       0         0       9,103 cells+macros, 55.05%
 port-route-15  secy_port  global (18)   -2.0         -0.009    -3.7       0         n/a     55%
+port-route-15  secy_port  final (21)    -6.5         -0.158    +5.4       0         0       9,081 cells+macros, 54.91%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -100,4 +101,5 @@ repair, on partition views from port-route-14's global route, read in
 sessions of one corner (setup at SS, hold at FF). (20) The whole sign-off
 run at commit 14713d8 on the finished database after the threshold-swap
 route ECO (setup at SS, hold at FF, worst over the four modes); DRC is the
-detailed router's count.
+detailed router's count. (21) The whole sign-off run at commit cd4242c on the
+finished database after the route ECO with its slew round, as in (20).

@@ -35,8 +35,91 @@ The worst setup endpoint is now an output register lane
 (``u_beat_fifo/g_select[5].u_select_low/value[4]``), whose clocks come two
 skew buffers after their leaves.
 
-3. Not run
+3. Detailed route
+=================
+
+The detailed route of the global-route database above ran on 12 threads
+(``make do-5_2_route`` and the following stages, so that synthesis was not
+run again) and ended with no violation after 7 iterations in 1 h 19 min
+(port-route-14: 1 h 50 min), peak 22.7 GB.
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          23,697      16.2
+1          3,670       24.5
+2          2,904       19.8
+3          134         11.2
+4          27          2.6
+5, 6       1, 1        2.5
+7          0           2.5
+=========  ==========  =======
+
+4. Route ECO
+============
+
+The route ECO (``flow/secy_port/route_eco.tcl``) ran three times on the
+same routed database; the first two results were discarded.
+
+* At commit 33256f1 the stage read setup -8.7 ps (TNS -401.9 ps) and hold
+  -0.7 ps, both corners in one session. Its new slew round made 6 drivers
+  faster and left no pin within 20 ps of its limit; 57 faster cells took
+  TNS to -328.3 ps with the worst path unchanged. The first hold round
+  (20 slower cells) took setup to -22.9 ps, and the new guard undid it.
+  Its printed path showed why: the input budgets counted from a register
+  behind ``u_pn_client/g_slot[7].u_lookup_gate`` whose clock buffers the
+  round had slowed. The path drivers included the clock network, which
+  the earlier stage also swapped (13 of 16 slower cells on port-route-14).
+* The clock network is now skipped (commit 78845eb). Reading a pin's
+  clocks between two paths' pins stopped the timer with an assertion, so
+  the pins are gathered first.
+* The third run: slew round 6 faster; setup rounds 57 faster (TNS -401.9
+  to -328.3 ps, setup -8.7 ps unchanged); hold rounds 13 slower, hold -0.7
+  to +3.4 ps; SLVT 15.15% of 46,387 cells; no pin over its slew limit.
+  The fill, the final report and the GDS followed (``6_final``).
+
+5. Sign-off
+===========
+
+Whole run at commit cd4242c (``signoff run signoff/secy_port.toml -j 5
+--record``, 26 min 24 s, beside the top's flow on 10 threads): SIGNOFF FAIL
+with 24 checks passed. Failed: ``electrical``, only because its pending row
+no longer covered a miss (removed in the next commit), and ``ir``. Open:
+``slack`` and ``clocks``.
+
+=======================  ============================  ============================
+Figure                   port-route-14 (14713d8)       port-route-15 (cd4242c)
+=======================  ============================  ============================
+Setup, SS                -7.9 ps, 30 endpoints,        -6.5 ps, 51 endpoints,
+                         -97.7 ps                      -157.7 ps
+Hold, FF                 +5.0 ps                       +5.4 ps
+Slew over the limit      29 scan inputs, 361 ps        none
+Port skew, SS            67.5 ps (at most 45.5)        35.3 ps (read-select copies
+                                                       listed as clocked apart)
+Clock-pin slew, TT       48.0 ps                       60.75 ps at 2 pins
+IR drop, VDD / VSS       0.288% / 0.306%               0.29% / 0.465%
+Utilization              55.05%                        54.91%
+DRC, LVS, routing        pass                          pass
+=======================  ============================  ============================
+
+* Setup: ``out_ready`` to the output register lanes
+  (``u_out_stage/g_data[1].u_lane/value[3]``). ``out_ready`` reaches the
+  512 lanes' hold enable through an inverter, a BUFx12f with a fan-out of
+  25 and an AND2 with a fan-out of 9, all SLVT, and the lanes' leaf is
+  clocked at 274.7 ps against the 308.1 ps of the register that the port
+  budgets count from. The SecTAG builder's head slot copies, worst in
+  port-route-14, no longer appear among the worst paths.
+* Clock-pin slew: 60.75 ps at TT at 2 pins, worst
+  ``u_sc_lookup/sram_write_data[36]/CLK``, on one register-tree leaf.
+* IR: the worst VSS drop (3.26 mV) lies at ``clkbuf_5_13__f_clk_regs``
+  (61.45, 68.58 um), in the top row under the first SC-table SRAM's halo,
+  beside two placement buffers of the SecTAG builder; the next worst
+  points lie in the same row. The grid is that of port-route-14.
+
+6. Not run
 ==========
 
-Detailed routing was started at 00:07 and had not ended when this record
-was written. No sign-off run exists for this database.
+The fixes for the three open items need a new clock tree (the output
+register's leaves later, a faster or smaller leaf at the slew pins, no
+tree buffer in the row under the SRAM), and with it a new detailed route
+and a new top. The top was built on this database's views.
