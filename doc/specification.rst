@@ -589,11 +589,21 @@ with delay buffers ahead of the register branch. Those buffers are then taken
 out or added until the mean arrival of the ungated registers lies as near as
 one buffer allows to 10 ps after that of the gated ones at SS
 (``flow/common/register_balance.tcl``). Every port register is ungated, and
-sign-off holds port registers within 30 ps of the mean arrival of all
-registers. The ungated registers capture ``out_ready``, whose budget leaves
+sign-off holds port registers within 5% of the period (45.5 ps) of their
+mean arrival. The ungated registers capture ``out_ready``, whose budget leaves
 the least time of any input, so they are set late on purpose. A window of
 12 ps either side of zero gave +9.3 ps in run port-route-13 and -9.2 ps in
 the next build, and 18 ps of setup at global route went with it.
+
+The beat FIFO's read-select copies take ``out_ready`` as well, and each
+copy's flip-flops are clocked through two buffers of their own after their
+leaf. They came 67.5 ps after the port registers' mean at SS in run
+port-route-14, beyond the 45.5 ps, so the partition's sign-off configuration
+lists them as registers clocked apart for pin timing (``[[timing.offset]]``,
+with its reason). The partition's timing views and flat timing carry their
+real clock arrival, so the top's budget for ``out_ready`` is timed against
+it. The other 1,825 port registers lay within 35.3 ps of their mean at SS
+in the sign-off run of port-route-15.
 
 At the top, the tree builder puts the four partition pins on a macro tree
 of their own. Each pin then gets a buffer beside it, which clocks nothing
@@ -1193,6 +1203,26 @@ LVT is the primary threshold. SLVT is allowed on at most 32% of the
 instances, and is planned for the ``out_ready`` tree, the forwarding loop and
 the SRAM input paths, which the BIST multiplexers lengthen. The top's own
 cells were 16% SLVT after placement (run top-place-01).
+
+The partition's last stage before fill (``flow/secy_port/route_eco.tcl``)
+changes only the threshold flavour of routed cells, which keeps each cell's
+footprint and pins, so no net is routed again. It reads parasitics extracted
+in a session of its own, then, at each round, times the whole design afresh:
+
+* Slew: a pin within 20 ps of its slew limit gets a faster driver. The scan
+  stitch joins some beat FIFO flip-flops up to 60 um apart in one row, and an
+  SDFHx1 output drove that wire to 361 ps at SS in run port-route-14.
+* Setup: drivers on the paths that miss setup at SS take the next faster
+  flavour, while hold at their outputs keeps 15 ps and SLVT stays within 30%.
+* Hold: drivers on the paths that miss hold take the next slower flavour,
+  while setup through them keeps 25 ps. A driver made faster for slew stays
+  so.
+
+The clock network is never swapped. A round that takes the other check more
+than 1 ps below both its value before the round and its target is undone,
+and its worst path is written to the log. In run port-route-15 the stage left
+no pin over its slew limit, took hold from -0.7 to +3.4 ps, and left setup at
+-8.7 ps in the flow's two-corner session (TNS -401.9 to -328.3 ps).
 
 10. Verification
 ================
