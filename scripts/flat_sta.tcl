@@ -174,11 +174,15 @@ foreach line $annotation {
     if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
         continue
     }
+    # A driver is a pin or a top port. The timer finds no net of a port by
+    # -of_objects, so a port's net is found by the port's name.
     set pins [get_pins -quiet $name]
-    if {[llength $pins] == 0} {
+    if {[llength $pins]} {
+        set net [get_nets -quiet -of_objects $pins]
+    } else {
         set pins [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pins]
     set loads {}
     if {[llength $net]} {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
