@@ -123,3 +123,22 @@ The fixes for the three open items need a new clock tree (the output
 register's leaves later, a faster or smaller leaf at the slew pins, no
 tree buffer in the row under the SRAM), and with it a new detailed route
 and a new top. The top was built on this database's views.
+
+7. Trial: the output register clocked later
+===========================================
+
+A copy of ``register_balance.tcl``, not committed, gave each leaf net of
+the output register (``u_out_stage``) one BUFx4f of its own ahead of the
+register's clock pins, as the read-select copies have two. It ran from this
+run's placement through the clock tree and global route on 4 threads, in a
+build folder of its own. The 1,363 output register flip-flops came 332.4 to
+360.1 ps at the placement estimate (ungated mean 320.3 ps). The flow's
+global-route figures after repair: setup -6.2 ps, with the worst endpoint
+moved to the beat FIFO's read pointer
+(``u_beat_fifo/u_read_pointer/value[4]``), 55 endpoints, TNS -115.2 ps
+(this run: -2.0 ps, 9 endpoints, -9 ps); hold +9.3 ps, within the 10 ps
+margin (this run: -3.7 ps); no overflow (43.64%). The trial was not routed.
+The read pointer takes ``out_ready`` as well, so the three groups that
+capture it (output register, read-select copies and read pointer) want one
+plan for their clock arrivals rather than a buffer each.
+

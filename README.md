@@ -10,99 +10,91 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 ![secy_port routed](runs/secy_port_final.png)
 
-*secy_port routed and filled (run port-route-14): the two SC-table SRAMs at
+*secy_port routed and filled (run port-route-15): the two SC-table SRAMs at
 the north edge, packet input on the west edge, cipher output on the east
-edge.*
+edge. The top's picture is `runs/secy_top_final.png` (run top-route-04).*
 
 ## Status
 
-The design is **not signed off**. The partition was rebuilt at commit
-f3d1ddf and routed with no router violation in 1 h 50 min (run
-port-route-14). Its whole sign-off run at commit 14713d8, after the
-threshold-swap route ECO, passed 24 checks, routing, DRC, LVS, IR drop,
-equivalence, gate-level simulation and mutants among them. Open at the
-partition are setup at SS (-7.9 ps at 30 endpoints, from `out_ready`), slew
-at 29 scan inputs, and the skew of the beat FIFO's select flip-flops
-(67.5 ps after the mean against 45.5 ps); the pending list holds each with
-its cause. That run ended SIGNOFF FAIL because the IR row on the pending
-list no longer covered a miss and the port skew miss had no row. With both
-rows put right, the whole run
-at 361db5d ended SIGNOFF OPEN with 26 checks passed, the record check
-among them, and slack, clocks and electrical open.
-The top has been built on this partition's global-route views to global
-route only (run top-grt-05), with a clock balance chosen at SS and FF.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels are built to GDS from committed files: the partition in run
+port-route-15, the top on its final views in run top-route-04.
 
-The table gives every target against its latest measured figure, with the
-run and commit it comes from.
+- `secy_port`, whole sign-off at commit cd4242c: 24 checks passed, among
+  them routing, DRC, LVS, equivalence, gate level (24 of 24), bench (15 of
+  15), coverage and mutants. Open: setup at SS (-6.5 ps), clock-pin slew at
+  TT (60.75 ps at 2 pins) and IR drop on VSS (0.465%). The run ended FAIL
+  because its slew row had become stale once the route ECO closed slew; the
+  row is removed in 0275f07.
+- `secy_top`, whole sign-off at commit 69ed066: 20 checks passed, LVS, IR
+  drop (1.86%), gate level and the partition abstract among them. Open:
+  slack, clocks, electrical and levels; failed: DRC (1,337 M4.W.3 markers
+  inside the partitions, over their SRAMs). Four stale rows made the run
+  FAIL; they are removed in d8e4d71.
+- Own checks on both final databases: `check-targets` passes (18 of 18),
+  `check-ir` passes for both levels together (2.688% and 2.760% against
+  3%) and fails on the partition's VSS drop, `flat-sta` fails (below).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | whole sign-off run, bench | 14713d8 |
-| first beat in to first beat out | at most 18 cycles | 18 cycles, largest over every run | same | 14713d8 |
-| bench runs on RTL | all pass | 15 of 15 at the partition (whole run); 17 of 17 at the top (`--only bench`) | port-route-14 sign-off; CI | 14713d8; 9f8c5bd |
-| mutants caught | 85% of 30, 70% of 20 in control | secy_port 100% and 100%, no survivor; secy_top 100% and 100% | port-route-14 sign-off; CI | 14713d8; 9f8c5bd |
-| line and branch coverage | 90% each | secy_port 100% and 99.6%; secy_top 98.9% and 96.3% | port-route-14 sign-off; `--only coverage,mutants` | 14713d8; 431f3d4 |
+| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-15 sign-off, bench | cd4242c |
+| first beat in to first beat out | at most 18 cycles | 18 cycles, largest over every run | same | cd4242c |
+| bench runs on RTL | all pass | 15 of 15 (partition), 17 of 17 (top) | port-route-15, top-route-04 sign-off | cd4242c, 69ed066 |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% at both levels, no survivor | same | cd4242c, 69ed066 |
+| line and branch coverage | 90% each | partition 100% and 99.6%; top passes | same | cd4242c, 69ed066 |
 | Murphi models of the PN store | no error, under 5 min each | no error; 52.5 M states in 74 to 88 s, 0.9 M states in 1 s; 8 seeded faults caught | `make model` | 0330683 |
-| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | floorplans | ddfb251 |
-| partition utilization | 54% at sign-off | 55.05% (9,103 um2 of cells and SRAMs in a 16,647 um2 core) | port-route-14 sign-off | 14713d8 |
-| partition setup, SS | no violation | -7.9 ps, 30 endpoints, -97.7 ps, `out_ready` to `u_tag_builder/head_select_response[13]` | port-route-14 sign-off | 14713d8 |
-| partition hold, FF | no violation | +5.0 ps, met in every mode | port-route-14 sign-off | 14713d8 |
-| partition routing, LVS, DRC | no violation | routing and LVS pass; the kit's DRC deck passes on 38 of 190 windows | port-route-14 sign-off | 14713d8 |
-| detailed routing time | about an hour | 1 h 50 min on 12 threads, 0 violations after 7 iterations | port-route-14 | f3d1ddf |
-| electrical | Liberty and SDC limits | 29 scan inputs over the 320 ps slew limit at SS, worst 361 ps | port-route-14 sign-off | 14713d8 |
-| clock slew, port-register skew | 60 ps, 30 ps | slew 48.0 ps; port skew 67.5 ps at SS against sign-off's 45.5 ps, at 76 beat FIFO select flip-flops | port-route-14 sign-off | 14713d8 |
-| static IR drop | 0.4% partition, 2.0% top | partition 0.288% on VDD, 0.306% on VSS; top not built | port-route-14 sign-off | 14713d8 |
-| gate-level runs and MBIST | all pass | 24 of 24 runs at the partition on the synthesized and final netlists, MBIST started and read through the TAP among them; the top's not rerun | port-route-14 sign-off | 14713d8 |
-| top timing, flat timing, IR of both levels | no violation; 3% | top on the partition's global-route views, after global routing: -46.2 ps setup at `p*_out_ready` (SS), +10.0 ps hold (FF); partition registers within 26.4 ps of the top's mean at SS and FF; no flat run | top-grt-05 | 915ff3f |
+| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | sign-off runs | cd4242c, 69ed066 |
+| partition utilization | 54% at sign-off | 54.91% (9,081 um2 of cells and SRAMs in a 16,647 um2 core) | port-route-15 sign-off, `check-targets` | cd4242c, 69ed066 |
+| partition setup, SS | no violation | -6.5 ps, 51 endpoints, -157.7 ps, `out_ready` to the output register lanes | port-route-15 sign-off | cd4242c |
+| partition hold, FF | no violation | +5.4 ps, met in every mode | same | cd4242c |
+| partition electrical | Liberty and SDC limits | met (slew, capacitance) | same | cd4242c |
+| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | slew 60.75 ps at 2 pins; port skew 35.3 ps, the read-select copies listed as clocked apart | same | cd4242c |
+| static IR drop | 0.4% partition, 2.0% top, 3% both | partition 0.29% VDD, 0.465% VSS; top 1.86% VDD, 1.74% VSS; both 2.688% and 2.760% | sign-off runs, `check-ir` | cd4242c, 69ed066 |
+| routing, LVS, DRC | no violation | partition: all pass (sampled DRC windows); top: routing and LVS pass, DRC 1,337 M4.W.3 markers inside the partitions | sign-off runs | cd4242c, 69ed066 |
+| detailed routing time | about an hour | partition 1 h 19 min on 12 threads, 7 iterations; top 25 min on 10 threads | port-route-15, top-route-04 | 1d62b36, cd4242c |
+| top timing | no violation | setup -455 ps from `rst_n` (func, SS); hold +7.0 ps (func, FF), -472 ps in shift; `p0_out_ready` -14.8 ps (capture) | top-route-04 sign-off | 69ed066 |
+| top electrical and clocks | Liberty limits; 60 ps | 199 pins over 320 ps slew at SS (worst 384 ps); clock-pin slew 65.7 ps at 8 pins; port skew 9.2 ps (clk) | same | 69ed066 |
+| flat timing | no violation, no driver without parasitics | every driver annotated; setup -294.4 ps (`rst_n`), hold -3.2 ps at FF, -472 ps in shift; boundary registers within 22.3 ps | `make flat-sta` | d8e4d71 |
+| SLVT share | at most 32% | 15.15% partition, 17.25% top | `make check-targets` | 69ed066 |
 
-What is closed since commit 1aadae5:
+What is closed in this session's runs:
 
-- Partition IR drop: 0.288% on VDD and 0.306% on VSS against 0.4%, with
-  one M5 pair beside each side of each SRAM halo (port-route-14 sign-off).
-- Partition detailed routing in 1 h 50 min (7 iterations) instead of
-  3 h 31 min, with the supply stacks on the M3 and M4 tracks.
-- A route ECO on the routed database (`flow/secy_port/route_eco.tcl`):
-  threshold swaps by master, which keep every wire, took the stage's setup
-  from -24.1 to -3.2 ps with 47 swaps. Its first version wrote the database
-  after an in-session extraction, which rewrites the wires; that is fixed
-  in 14713d8 (`runs/port-route-14.rst`, section 4).
-- The two surviving mutants of the partition's draw (the output register's
-  hold flag copies without reset, and an inverted slot compare in the beat
-  FIFO) are caught by two new bench runs, `stall_reset` and
-  `back_to_back`; the whole run at 14713d8 has no survivor.
+- Partition slew: the route ECO's new slew round gives pins near their
+  limit a faster driver of the same footprint (36 drivers on port-route-14's
+  database, 6 on port-route-15's). Sign-off finds no pin over its limit
+  (29 scan inputs at 361 ps before).
+- Partition port skew: 35.3 ps at SS over 1,825 port registers. The beat
+  FIFO's read-select copies, clocked late on purpose for `out_ready`, are
+  listed under `[[timing.offset]]` in the partition's sign-off configuration
+  with that reason; flat timing still reads them (below).
+- The route ECO's -1,392.7 ps reading was the timer's incremental update
+  after a swap; every round now times the design afresh, a round that costs
+  the other check is undone, and the clock network is never swapped (a hold
+  round had slowed clock buffers ahead of the port budgets' reference).
+- The partition's detailed route took 1 h 19 min (1 h 50 min before).
+- The top on the routed partition: LVS, the partition abstract, gate level
+  and IR drop (1.86% and 1.74% against 2%) pass, the partitions' registers
+  lie within 22.3 ps of the top's in flat timing at every corner, and the IR
+  of both levels together is within 3%.
 
-What is open, each with its cause in the run records:
+What is open, each with its cause in `signoff/pending` and the run records:
 
-- Partition setup at SS, -7.9 ps at 30 endpoints from `out_ready` into the
-  SecTAG builder's head slot copies, whose rotate enable synthesis builds
-  with `out_ready` inside it. The commit after 361db5d gives the copies the
-  release pointer's load-register form (bench, coverage and mutants pass on
-  it). Built with it, the partition reached the global route with -2.0 ps
-  of setup at 9 endpoints and -3.7 ps of hold at the beat FIFO's select
-  flip-flops (run port-route-15, the flow's figures); its detailed route
-  and sign-off have not been run to their end, so a sign-off run at that
-  commit reads its RTL against port-route-14's netlist and fails `rtl`
-  until the partition is rebuilt. Through the partition's model the
-  same pins miss at the top.
-- Port skew at the beat FIFO's select flip-flops (67.5 ps after the mean
-  at SS against 45.5 ps), from their two skew buffers on top of the ungated
-  registers' new 10 ps target.
-- Slew at 29 beat FIFO scan inputs (worst 361 ps against 320 ps), cause
-  not yet traced.
-- The route ECO's setup figure read -1,392.7 ps after one hold round and
-  -3.2 ps after the next, in both runs; not explained, and the script has
-  no guard that undoes a round.
-- The top. Its clock balance is now chosen at SS and FF on a global route
-  (run top-grt-05, on views of port-route-14's global route): the
-  partitions' registers came within 26.4 ps of the top's mean at both
-  corners, but `p*_out_ready` misses setup at SS by 46.2 ps through the
-  partition's view. Port-route-14 was stitched with chains of 899, which
-  the top's stitching rejects. The partition's `SCAN_CHAIN_LENGTH` is 905
-  from 915ff3f, so the partition must be built again before the top can
-  be placed on it; `make` at this commit does that, and it has not been
-  run.
-- The top's routing and sign-off run, flat timing, the IR of both levels,
-  `check-targets` and release 1.0.
+- Partition setup, -6.5 ps at SS: `out_ready` into the output register
+  lanes, whose leaf is clocked 33 ps before the budgets' reference register.
+  A trial that clocks the output register through a buffer of its own moved
+  the worst path to the beat FIFO's read pointer (-6.2 ps at global route,
+  not routed; runs/port-route-15.rst, section 7).
+- Partition clock-pin slew (60.75 ps at TT at 2 pins) and VSS drop (0.465%
+  under the first SRAM's halo, at a register-tree buffer).
+- Top: the reset bound counted from the mean register, shift-mode hold at
+  the configuration bridge's crossing D pins, slew at 199 PN-band pins, clock
+  slew at 8 pins, and the M4.W.3 markers over the partitions' SRAMs (a
+  partition grid fault that the top's DRC windows found).
+- Flat timing: the same reset and shift paths; capture-mode setup
+  -104.3 ps into `u_port0/u_pn_client/response_pn[3]`; hold -3.2 ps at FF at
+  the read-select copies, which the partition alone meets by 5.4 ps.
+- Hand-off views of the top, the clean-checkout `make signoff` and release
+  1.0.
 
 Earlier status sections are kept in `runs/history.rst`.
 
