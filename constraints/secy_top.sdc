@@ -197,10 +197,15 @@ output_budget $at_tck $tap_budget [get_ports tdo]
 # ============================================================================
 
 # Each reset gets the test ports' budget of its clock, so that its paths
-# start from a known arrival. The bounds below then hold every path.
-input_budget $at_clk [expr {0.4 * $clk_period}] [get_ports rst_n]
-input_budget $at_pclk [expr {0.4 * $pclk_period}] [get_ports presetn]
-input_budget $at_tck [expr {0.4 * $tap_period}] [get_ports trst_n]
+# start from a known arrival. The bounds below then hold every path. The
+# budget counts from the clock's edge, not from a register's clock pin:
+# -ignore_clock_latency on the bounds takes out clock latency but not the
+# reference pin's arrival in an input delay, and counted from the mean
+# register (603 ps at SS behind the partition balance), rst_n missed its
+# one-period bound by 455 ps in the sign-off run of top-route-04.
+input_budget [list -clock clk] [expr {0.4 * $clk_period}] [get_ports rst_n]
+input_budget [list -clock pclk] [expr {0.4 * $pclk_period}] [get_ports presetn]
+input_budget [list -clock tck] [expr {0.4 * $tap_period}] [get_ports trst_n]
 
 # In shift and capture mode the resets reach the reset logic through the
 # test_mode bypass, and the tester changes them only at the shift rate. The
@@ -246,6 +251,19 @@ if {$sdc_mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
     # Synchronized and qualified crossings are not hold checked.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
+
+if {$sdc_mode eq "shift"} {
+    # Shift mode keeps the crossings' paths for the scan chains, which join
+    # pclk and clk flip-flops. A clk flip-flop's D pin captures nothing from
+    # pclk in shift: a stitched flip-flop takes its scan input (scan_en = 1
+    # by case analysis), and the unstitched ones are the synchronizers'
+    # first stages and held-data registers qualified by them, as in func.
+    # Timed, these D pins read a hold miss of up to 472 ps at SS (50
+    # endpoints, the clk tree 540 ps longer than pclk's) in the sign-off run
+    # of top-route-04.
+    set_false_path -hold -from [get_clocks pclk] \
+        -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
 }
 
 # MBIST start command level into the core

@@ -150,6 +150,22 @@ export BALANCE_GRT_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_adjust.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_restore.tcl
 
+# Repair drives every net to 80% of its slew limit. In run top-route-04 the
+# routed wires in the PN band came out up to 25 fF on x1 drivers, and sign-off
+# read 199 pins over the 320 ps limit at SS, worst 384 ps, where the global
+# route's estimate had read them within it.
+export SLEW_MARGIN = 20
+
+# ============================================================================
+# Route ECO
+# ============================================================================
+
+# The partition's threshold-swap stage runs on the routed top as well: pins
+# near their slew limit get a faster driver, then setup and hold misses are
+# swapped by flavour, with no net routed again. It skips the partitions,
+# whose masters have no flavours.
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/secy_port/route_eco.tcl
+
 # ============================================================================
 # Final report and GDS
 # ============================================================================
