@@ -16,16 +16,16 @@ secy_port,timed_endpoints,113330
 secy_port,wire_length_um,469237
 secy_top,bench_latency_cycles,18
 secy_top,bench_port_mpps,366.7
-secy_top,cell_area_um2,3482.61
+secy_top,cell_area_um2,3562.45
 secy_top,core_area_um2,86978.4
 secy_top,die_area_um2,87084.6
-secy_top,excepted_endpoints,2994
-secy_top,exceptions,24
-secy_top,hold_slack_ns,-0.47202
+secy_top,excepted_endpoints,3044
+secy_top,exceptions,25
+secy_top,hold_slack_ns,0.00697
 secy_top,max_delays_ns,55.9091
 secy_top,period_ns,0.90909
-secy_top,power_mw,169.315
-secy_top,setup_slack_ns,-0.454891
+secy_top,power_mw,74.7906
+secy_top,setup_slack_ns,-0.023432
 secy_top,synth_cells,17443
 secy_top,timed_endpoints,50080
-secy_top,wire_length_um,309446
+secy_top,wire_length_um,311390

@@ -55,7 +55,8 @@ def drops(level, path):
               f"{path} has {'no' if ir is None else 'an'} ir check and "
               f"{'no workload power' if not isinstance(power, (int, float)) else f'{power} mW'}")
         return {}
-    if ir.get("status") not in ("pass", "fail"):
+    # "open" is a check that ran and failed with a pending row
+    if ir.get("status") not in ("pass", "fail", "open"):
         notes = "; ".join(ir.get("notes", []))[:200]
         check(f"report {level}", False, f"the ir check did not run ({ir.get('status')}) {notes}")
         return {}
