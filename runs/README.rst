@@ -47,6 +47,7 @@ port-route-14  secy_port  final (20)    -7.9         -0.098    +5.0       0     
 port-route-15  secy_port  global (18)   -2.0         -0.009    -3.7       0         n/a     55%
 port-route-15  secy_port  final (21)    -6.5         -0.158    +5.4       0         0       9,081 cells+macros, 54.91%
 top-route-04   secy_top   final (22)    -455         -2.205    +7.0       0         0       die 87,085
+top-route-05   secy_top   final (22)    -23.4        -0.071    +7.0       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -103,6 +104,6 @@ sessions of one corner (setup at SS, hold at FF). (20) The whole sign-off
 run at commit 14713d8 on the finished database after the threshold-swap
 route ECO (setup at SS, hold at FF, worst over the four modes); DRC is the
 detailed router's count. (21) The whole sign-off run at commit cd4242c on the
-finished database after the route ECO with its slew round, as in (20). (22) The whole sign-off run at commit 69ed066 on the
-top built on port-route-15's views (setup at SS in func, hold at FF in func);
+finished database after the route ECO with its slew round, as in (20). (22) The whole sign-off runs at commits 69ed066 and 932680f
+on the top built on port-route-15's views (setup at SS in func, hold at FF in func);
 the kit's deck found 1,337 M4.W.3 markers over the partitions' SRAMs.
