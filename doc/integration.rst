@@ -526,23 +526,20 @@ Partition setup              -6.5 ps at SS, 51 endpoints, -157.7 ps in all, from
                                                                                              cd4242c
 Partition clock-pin slew     60.75 ps at TT (at most 60) at 2 pins                           same
 Partition IR drop            0.465% on VSS (share 0.4%) under the first SRAM's halo          same
-Top setup                    -455 ps at SS from ``rst_n``, whose input delay counts from     top-route-04, whole
-                             the mean register; -14.8 ps at ``p0_out_ready``                 sign-off run at
-                                                                                             69ed066
-Top hold in shift            -472 ps at SS at the configuration bridge's crossing D pins      same
-Top clock-pin slew           65.7 ps at TT at 8 pins                                         same
-Top slew                     199 pins over 320 ps at SS, worst 384 ps, in the PN band        same
+Top setup                    -23.4 ps at SS at ``p3_out_ready``, the partition's own         top-route-05, whole
+                             ``out_ready`` miss read through its timing view                 sign-off run at
+                                                                                             932680f
+Top clock-pin slew           81.0 ps at TT at 12 pins                                        same
 Top DRC                      1,337 M4.W.3 markers inside the partitions, over their SRAMs    same
-Flat timing                  setup -294.4 ps at SS (``rst_n``), -104.3 ps in ``capture``     ``make flat-sta`` at
-                             into a partition's PN response register; hold -3.2 ps at FF    d8e4d71
-                             at the read-select copies, -472 ps in ``shift``
+Flat timing                  setup -108.6 ps at SS into the partitions' PN response          ``make flat-sta`` at
+                             registers; hold -4.5 ps at FF at the read-select copies         2c91215
 ===========================  ==============================================================  =====================
 
 The beat FIFO's read-select copies in each partition are clocked late on
-purpose, 50.5 to 62.9 ps after the mean clk arrival at SS in flat timing,
+purpose, up to 61.9 ps after the mean clk arrival at SS in flat timing,
 so that ``out_ready`` reaches them; the partition's timing views carry that
 arrival. The IR drop of both levels together is within its 3%
-(2.688% on VDD, 2.760% on VSS, ``make check-ir``).
+(2.484% on VDD, 2.696% on VSS, ``make check-ir``).
 
 The SRAM Liberty views have one typical corner only, so every timing figure
 through an SRAM pin is an estimate. The IDCODE carries no manufacturer or
