@@ -102,8 +102,11 @@ What is open, each with its cause in `signoff/pending` and the run records:
   Liberty and SPEF at SS, TT and FF, netlists, the SDC of every mode and
   corner, manifest). `make handoff-top` stops in its GDS check: the
   partition cell inside the top's GDS differs from the partition's own GDS
-  in 3,014 cell layers by shape count (first `AND2x2_ASAP7_75t_L`, layer
-  1/0: 2 shapes against 1), which has not been traced.
+  in 3,014 cell layers by shape count. Each standard cell in the top's GDS
+  holds every shape twice, the same boxes at the same places (for example
+  `AND2x2_ASAP7_75t_L`, layer 1/0: two copies of one box): the flow's GDS
+  merge joins the platform's cell and the partition GDS's cell of the same
+  name. Sign-off's LVS passes on it; the merge is not yet fixed.
 - The clean-checkout `make signoff` with its time by stage, and release
   1.0.
 
