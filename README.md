@@ -128,8 +128,8 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit 1d62b36
-in 12.8 minutes, while a partition build shared the machine.
+self-test. From a clean clone with an empty HOME it passed at commit 8d31f27
+in 11.5 minutes, and at 12b888c in 20.6 minutes while the top was built beside it.
 
 ## Make targets
 
