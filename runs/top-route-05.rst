@@ -92,7 +92,16 @@ LVS, gate level        pass                             pass
   =======  ================================  ==================================
 
   The PN response paths meet in the top's sign-off, which reads the
-  partitions through their timing views; the difference has not been
-  traced. The read-select copies (61.9 ps) and the top's
+  partitions through their timing views. Traced in a flat session of its
+  own on the same netlists and parasitics: the path starts at
+  ``g_bank[2].u_bank.response_valid`` (628 ps), and the top's OR4x1 (SLVT)
+  at the end of the response crossbar drives 35.4 fF to ``u_port0``'s
+  ``pn_rsp_pn`` pin with a 303 ps slew. Inside the partition the input's
+  hold buffer (``hold9899``, HB4xp67) then takes 313 ps and the port buffer
+  37 ps; the data arrives at 1,501.6 ps against 1,393.0 ps. The partition
+  alone is driven by a BUFx4, and its view does not carry the top's slew
+  into its setup arc. A stronger driver at the band's crossbar outputs, and
+  no slow delay cell at the partition's band inputs, are the fixes to
+  judge. The read-select copies (61.9 ps) and the top's
   ``u_bridge.read_data`` registers (53.8 ps) lie more than 45.5 ps after the
   mean clk arrival at SS; every other boundary register lies within it.

@@ -95,9 +95,11 @@ What is open, each with its cause in `signoff/pending` and the run records:
   over the partitions' SRAMs (a partition grid fault that the top's DRC
   windows found).
 - Flat timing: setup -108.6 ps into the partitions' PN response registers,
-  which the top's sign-off through the partition's views meets (not yet
-  traced); hold -4.5 ps at FF at the read-select copies, which the partition
-  alone meets by 5.4 ps.
+  which the top's sign-off through the partition's views meets: a top OR4x1
+  drives the partition pin with a 303 ps slew, and the partition's hold
+  buffer on that input then takes 313 ps (runs/top-route-05.rst, section 4);
+  hold -4.5 ps at FF at the read-select copies, which the partition alone
+  meets by 5.4 ps.
 - Hand-off views: `make handoff-port` built the partition's (GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlists, the SDC of every mode and
   corner, manifest). `make handoff-top` stops in its GDS check: the
