@@ -127,19 +127,45 @@ model:
 
 # Each level is built to its GDS first. The top's views are read from the
 # partition's final database, which exists only once port-final has run, so
-# each level is made by a make of its own. Every check runs even when an
-# earlier one fails, and the target fails if any did.
+# each level is made by a make of its own. The partition's sign-off runs
+# beside the top's flow. Every check runs even when an earlier one fails,
+# and the target fails if any did. Each step's time goes to
+# $(SIGNOFF_OUT)/times.txt.
+SIGNOFF_CORES ?= 5
+SIGNOFF_TIMES  = $(SIGNOFF_OUT)/times.txt
+
+# Step name and command: the command's time and exit status are written
+# down, and the status is passed on.
+timed = start=$$(date +%s); $(2); rc=$$?; \
+    echo "$(1): $$(( $$(date +%s) - start )) s, exit $$rc" >> $(abspath $(SIGNOFF_TIMES)); \
+    test $$rc -eq 0
+
+.PHONY: signoff signoff-port signoff-top signoff-port-timed top-final-timed
 signoff:
-	$(MAKE) port-final
-	$(MAKE) top-final
+	mkdir -p $(SIGNOFF_OUT)
+	echo "make signoff at $$(git rev-parse HEAD 2>/dev/null || echo unknown), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	$(call timed,port-final,$(MAKE) port-final)
 	status=0; \
-	for level in secy_port secy_top; do \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	$(MAKE) -k -j2 signoff-port-timed top-final-timed || status=1; \
+	test -s $(TOP_FINAL) || { echo "make signoff: the top did not build"; exit 1; }; \
+	$(call timed,signoff secy_top,$(MAKE) signoff-top SIGNOFF_CORES=$(TOP_CORES)) || status=1; \
+	for check in check-targets flat-sta check-ir scan-shift xsim handoff; do \
+	    $(call timed,$$check,$(MAKE) $$check) || status=1; \
 	done; \
-	for check in check-targets flat-sta check-ir scan-shift xsim; do \
-	    $(MAKE) $$check || status=1; \
-	done; \
+	echo "make signoff ended $$(date -u +%FT%TZ), exit $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
+
+signoff-port:
+	signoff run signoff/secy_port.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/secy_port
+
+signoff-top:
+	signoff run signoff/secy_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/secy_top
+
+signoff-port-timed:
+	$(call timed,signoff secy_port,$(MAKE) signoff-port)
+
+top-final-timed:
+	$(call timed,top-final,$(MAKE) top-final)
 
 -include flow/secy_top/top.mk
 

@@ -36,8 +36,14 @@ proc register_leaves {root} {
 }
 
 # SRAM clocks onto the register tree
-# Each SRAM clock pin joins the ungated leaf whose buffer is nearest to it,
-# so the SRAM is clocked with the registers around it.
+# Each SRAM clock pin takes a buffer of its own, driven from the net that
+# feeds the ungated leaf buffer nearest to it, so the SRAM is clocked with
+# the registers around it, one buffer stage down like them. Joined to the
+# leaf itself, the SRAM's clock pin loaded the leaf's registers: 60.75 ps of
+# clock-pin slew at TT beside an SC-table SRAM (run port-route-15), and
+# 81.0 ps beside the top's PN store in the configuration bridge's read
+# registers (run top-route-05), against sign-off's 60 ps.
+set sram_buffers 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -57,9 +63,37 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         error "cts_repair.tcl: no ungated leaf of $root_name for $inst_name/$pin_name"
     }
-    $iterm connect $best
-    puts "cts_repair.tcl: $inst_name/$pin_name on [$best getName],\
-        [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set feed ""
+    foreach leaf_iterm [$leaf_buffer getITerms] {
+        if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
+            set feed [$leaf_iterm getNet]
+        }
+    }
+    if {$feed eq ""} {
+        error "cts_repair.tcl: leaf buffer [$leaf_buffer getName] has no input net"
+    }
+
+    # The buffer stands halfway between the leaf buffer and the SRAM pin;
+    # detailed placement moves it onto a free site.
+    set name "sram_clkbuf_$sram_buffers"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "clknet_$name"]
+    $net setSigType CLOCK
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + round($pin_x)) / 2}] [expr {($leaf_y + round($pin_y)) / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} {
+            $buffer_iterm connect $feed
+        } elseif {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $net
+        }
+    }
+    $iterm connect $net
+    incr sram_buffers
+    puts "cts_repair.tcl: $inst_name/$pin_name on $name, fed from [$feed getName] beside\
+        [$leaf_buffer getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from it"
 }
 
 # Constraints again, with the tree built

@@ -75,6 +75,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 export PDN_TCL = $(PORT_FLOW)/pdn.tcl
+# The SRAM grid's vias get M4 pads that the kit's deck accepts (M4.W.3).
+export POST_PDN_TCL = $(PORT_FLOW)/sram_vias.tcl
 
 # ============================================================================
 # Placement and routing layers

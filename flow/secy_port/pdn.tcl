@@ -76,11 +76,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
 # 1.35 um, one astride the middle and the first 1.3 um clear of the west
 # pins, replace the core's M5 over each macro. A full north halo leaves the
 # core's M5 partway across the last VSS strap with no via (PDN-0110).
+# The rows stop at the full south halo, whose edge runs along the middle of
+# the top row's upper rail, and a core M5 strap that would end there was cut
+# back to the rail below: that rail was fed only from the side pairs, 21.6 um
+# apart, and sign-off's worst VSS drop lay on it (0.465% at (61.45, 68.58)
+# um, run port-route-15). With the grid's south halo 135 nm short of the
+# rows' (54 nm was not enough room for pdngen's via), the core's M5 reaches
+# that rail and ends 11 nm past it.
 set ram_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
-    -grid_over_boundary -halo [list $halo_x $halo_y $halo_x [expr {$halo_y / 2}]]
+    -grid_over_boundary -halo [list $halo_x [expr {$halo_y - 0.135}] $halo_x [expr {$halo_y / 2}]]
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 \
     -offset [expr {fmod($ram_width / 2 - 0.144, 1.35) + 1.35}]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -66,6 +66,32 @@ if {[file exists $spef]} {
 
 write_timing_model -library_name secy_port_$view $views/secy_port_$view.lib
 
+# Input transition limit
+# The model's setup and hold arcs are scalar values, taken with ideal
+# drivers at the partition's pins, so they hold only for a sharp input edge.
+# In run top-route-05 the top drove band inputs at up to 443 ps at SS on
+# the flow's final parasitics (303 ps at u_port0/pn_rsp_pn[5] in flat
+# timing on sign-off's), and inside the partition the hold buffer on that
+# input then took 313 ps: flat timing read -108.6 ps at SS where the top's
+# sign-off through this model met. Every data input of the model gets a max_transition, which the
+# top's repair buffers to and which its sign-off checks. 80 ps at SS is
+# about twice the slew of the BUFx4 driver and 40 ps of wire that the
+# partition's budgets assume.
+set input_transition 80
+set path $views/secy_port_$view.lib
+set file [open $path]
+set model [read $file]
+close $file
+set count [regsub -all {(\n(\s*)direction : input;)(?!\s*clock : true;)} $model \
+    "\\1\n\\2max_transition : $input_transition;" model]
+if {$count < 600} {
+    error "port_views.tcl: $count data inputs given a transition limit, expected over 600"
+}
+puts "port_views.tcl: $count data inputs limited to $input_transition ps of transition"
+set file [open $path w]
+puts -nonewline $file $model
+close $file
+
 # Before the partition's own clock tree, its timing is read with an ideal
 # clock, like the top's. The model's clock tree path, which the timer
 # subtracts at the partition pins under ideal clocks, would be the delay of

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
     WORK_HOME=$(abspath $(TOP_WORK)) \
     PORT_VIEWS=$(abspath $(TOP_VIEWS)) \
-    PORT_GDS=$(abspath $(PORT_RESULT))/6_final.gds \
+    PORT_GDS=$(abspath $(TOP_VIEWS))/secy_port.gds \
     PORT_SCAN_CHAINS=$(abspath $(PORT_RESULT))/scan_chains.txt \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(PORT_DONT_USE)" \
@@ -102,7 +102,13 @@ top-route: top-views
 	$(TOP_LATE_FLOW) route \
 	    DETAILED_ROUTE_ARGS="-droute_end_iter 30 -verbose 1 -drc_report_iter_step 1"
 
+# The top's GDS merge reads the partition's GDS with its standard cells
+# emptied, since the platform's GDS gives them (scripts/partition_gds.py).
+$(TOP_VIEWS)/secy_port.gds: $(TOP_VIEWS)/source.sha256 scripts/partition_gds.py
+	$(PYTHON) scripts/partition_gds.py $(PORT_RESULT)/6_final.gds $@
+
 top-final: top-views
+	$(MAKE) $(TOP_VIEWS)/secy_port.gds
 	$(TOP_LATE_FLOW) finish
 
 top-clean:
