@@ -28,6 +28,10 @@ File                        Content
 ==========================  ======================================================================
 LEVEL.gds                   Layout. The top's GDS holds the four partition copies merged, and
                             the target checks that their cell matches the partition's own GDS.
+                            The top's flow merges a copy of the partition's GDS whose standard
+                            cells are empty (``scripts/partition_gds.py``), since the platform's
+                            GDS gives them; merged whole, every standard cell held its shapes
+                            twice (run top-route-05).
 LEVEL.lef                   Abstract with pins and obstructions on every occupied layer
 LEVEL.v                     Netlist without fill, tap and decap cells
 LEVEL.pg.v                  The same netlist with supply connections
@@ -51,6 +55,12 @@ capacitances in fF, the units of the kit's Liberty files. The timing models
 are written from constraints without driving cells, because
 ``write_timing_model`` would count the clock port's driver into every arc.
 The top's models and constraints read the partition's hand-off models.
+The partition's timing view that the top is built on gives every data input
+a ``max_transition`` of 80 ps (specification, section 9.2), because the
+model's arcs are single values taken at a sharp input edge. The hand-off
+model ``secy_port_CORNER.lib`` is written by another script and does not
+carry that limit yet: a chip that uses it directly must hold the partition's
+input transitions within 80 ps at SS itself.
 The sessions read the falling arc of the kit's clock gates without its
 condition on ``scan_en``, as sign-off does. With the condition, the mean
 clock arrival in ``shift`` falls by 11.7 ps at SS (run port-route-05), and

@@ -576,9 +576,15 @@ with more than 64 registers. Before the tree is built, each gate is moved to
 the middle of the flip-flops that it clocks.
 
 The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
-The SRAM clock pins are taken off the clock net before the tree is built and
-joined afterwards to the nearest ungated leaf, so that each SRAM is clocked
-with the registers around it rather than on an early macro tree. A lockup
+The SRAM clock pins are taken off the clock net before the tree is built.
+Afterwards each gets a buffer of its own, of the leaf buffers' type, fed from
+the net that feeds the nearest ungated leaf buffer, so that each SRAM is
+clocked with the registers around it, one buffer stage down like them,
+rather than on an early macro tree. Joined to the leaf itself, as before
+commit 7c8d7f3, the SRAM's clock pin slowed the leaf's edge: 60.75 ps of
+clock-pin slew at TT beside an SC-table SRAM in run port-route-15, and
+81.0 ps at the configuration bridge's registers beside the top's PN banks in
+run top-route-05. A lockup
 latch that follows a partition's scan segment stands beside the first top
 flip-flop of its run and hangs on an ordinary leaf of the top's tree, never
 on the net at a partition's ``clk`` pin.
@@ -994,7 +1000,16 @@ them flip-flops and 4,724 port buffers in the margins and channels.
 Each partition has M1 and M2 follow-pin rails, M5 and M6 straps at a pitch of
 5.4 um, and its supply pins on M6. Over each SRAM, M5 strap pairs of 0.216 um
 at a pitch of 1.35 um, one pair astride the macro's middle, replace the core's
-M5 and connect to its M4 supply bars and to the M6 straps above. Two more M6
+M5 and connect to its M4 supply bars and to the M6 straps above. The M4
+supply bars are 0.096 um tall, four times M4's minimum width, and the SRAM's
+GDS is empty, so a via's M4 shape of the bar's height would stand alone in
+the GDS with an even multiple of the minimum width, which the kit's deck
+flags (M4.W.3). Each of these vias has an M4 pad of 0.072 um instead, inside
+the bar, with one cut bar (``flow/secy_port/sram_vias.tcl``). The SRAM grid's
+south halo stops 135 nm short of the rows', so that the core's M5 straps
+reach the upper rail of the top row under each SRAM; cut back to the rail
+below, they left that rail fed only from the side pairs, 21.6 um apart
+(0.465% of VSS drop in run port-route-15). Two more M6
 pairs cross the SRAM band between the regular ones, the upper just inside the
 north edge. The top's M7 straps cross the partitions' M6 pins and drop vias
 onto each.
@@ -1195,6 +1210,16 @@ estimated to reach the partition pin about 452 ps after the clock at SS,
 within the 545 ps budget. The configuration inputs are registered in the
 partition before any decode, so they end at flip-flops (+224 ps of slack in
 run port-place-02).
+
+The partition's timing view holds its setup and hold arcs as single values,
+taken with ideal drivers at its pins, so they hold only for a sharp input
+edge. Every data input of the view therefore carries a ``max_transition`` of
+80 ps, about twice the slew of the ``BUFx4`` driver and 40 ps of wire that
+the budgets assume; the top's repair buffers its nets to it, and the top's
+sign-off checks it (``flow/secy_top/port_views.tcl``). Without it, the top
+drove band inputs at up to 443 ps at SS in run top-route-05, and the hold
+buffer inside the partition on such an input then took 313 ps, which only
+flat timing saw (-108.6 ps).
 
 9.3 Threshold voltage
 ---------------------
