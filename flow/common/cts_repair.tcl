@@ -43,11 +43,25 @@ proc register_leaves {root} {
 # clock-pin slew at TT beside an SC-table SRAM (run port-route-15), and
 # 81.0 ps beside the top's PN store in the configuration bridge's read
 # registers (run top-route-05), against sign-off's 60 ps.
+#
+# SRAM_CLOCK_BUFFERS = macro gives all clock pins of one macro a single
+# buffer, placed at the macro's pin rather than halfway to the leaf buffer.
+# The top's register files have two clock pins each, 2 to 22 um from their
+# leaf buffers, and with a buffer for each pin halfway there the two stood
+# side by side with the leaf buffer: sign-off's worst VSS drop, 2.17% at
+# sram_clkbuf_12 and 13 beside clkbuf_leaf_127_clk_regs (run top-route-06).
+set per_macro [expr {[info exists ::env(SRAM_CLOCK_BUFFERS)] && $::env(SRAM_CLOCK_BUFFERS) eq "macro"}]
+set macro_nets [dict create]
 set sram_buffers 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$per_macro && [dict exists $macro_nets $inst_name]} {
+        $iterm connect [dict get $macro_nets $inst_name]
+        puts "cts_repair.tcl: $inst_name/$pin_name on [[dict get $macro_nets $inst_name] getName] with the macro's other clock pins"
+        continue
+    }
 
     set best ""
     set best_distance 0
@@ -74,14 +88,20 @@ foreach entry $::sram_clock_pins {
         error "cts_repair.tcl: leaf buffer [$leaf_buffer getName] has no input net"
     }
 
-    # The buffer stands halfway between the leaf buffer and the SRAM pin;
-    # detailed placement moves it onto a free site.
+    # The buffer stands halfway between the leaf buffer and the SRAM pin,
+    # or at the pin for one buffer a macro; detailed placement moves it onto
+    # a free site.
     set name "sram_clkbuf_$sram_buffers"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     set net [odb::dbNet_create $block "clknet_$name"]
     $net setSigType CLOCK
     lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    $buffer setLocation [expr {($leaf_x + round($pin_x)) / 2}] [expr {($leaf_y + round($pin_y)) / 2}]
+    if {$per_macro} {
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        dict set macro_nets $inst_name $net
+    } else {
+        $buffer setLocation [expr {($leaf_x + round($pin_x)) / 2}] [expr {($leaf_y + round($pin_y)) / 2}]
+    }
     $buffer setPlacementStatus PLACED
     foreach buffer_iterm [$buffer getITerms] {
         if {[$buffer_iterm isInputSignal]} {

@@ -134,6 +134,9 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Each register file's two clock pins share one buffer, placed at the pins
+# (cts_repair.tcl).
+export SRAM_CLOCK_BUFFERS     = macro
 
 # partition_clocks.tcl reads the balance on a global route with the
 # routing stage's settings. The flow drops the routing layers from the
