@@ -132,6 +132,9 @@ model:
 # and the target fails if any did. Each step's time goes to
 # $(SIGNOFF_OUT)/times.txt.
 SIGNOFF_CORES ?= 5
+# SIGNOFF_FLAGS=--record has each sign-off run write its figures to
+# runs/signoff.csv, which the record check then compares (a release run).
+SIGNOFF_FLAGS ?=
 SIGNOFF_TIMES  = $(SIGNOFF_OUT)/times.txt
 
 # Step name and command: the command's time and exit status are written
@@ -156,10 +159,10 @@ signoff:
 	exit $$status
 
 signoff-port:
-	signoff run signoff/secy_port.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/secy_port
+	signoff run signoff/secy_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/secy_port
 
 signoff-top:
-	signoff run signoff/secy_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/secy_top
+	signoff run signoff/secy_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/secy_top
 
 signoff-port-timed:
 	$(call timed,signoff secy_port,$(MAKE) signoff-port)
