@@ -48,6 +48,8 @@ port-route-15  secy_port  global (18)   -2.0         -0.009    -3.7       0     
 port-route-15  secy_port  final (21)    -6.5         -0.158    +5.4       0         0       9,081 cells+macros, 54.91%
 top-route-04   secy_top   final (22)    -455         -2.205    +7.0       0         0       die 87,085
 top-route-05   secy_top   final (22)    -23.4        -0.071    +7.0       0         0       die 87,085
+port-route-16  secy_port  final (23)    -9.5         -0.324    +7.3       0         0       9,141 cells+macros, 54.91%
+top-route-06   secy_top   final (23)    -26.8        -0.088    +7.0       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -106,4 +108,7 @@ route ECO (setup at SS, hold at FF, worst over the four modes); DRC is the
 detailed router's count. (21) The whole sign-off run at commit cd4242c on the
 finished database after the route ECO with its slew round, as in (20). (22) The whole sign-off runs at commits 69ed066 and 932680f
 on the top built on port-route-15's views (setup at SS in func, hold at FF in func);
-the kit's deck found 1,337 M4.W.3 markers over the partitions' SRAMs.
+the kit's deck found 1,337 M4.W.3 markers over the partitions' SRAMs. (23) The whole sign-off runs inside
+``make signoff`` on a clean clone of commit 7c8d7f3 (run make-signoff-01;
+setup at SS, hold at FF, worst over the four modes); DRC is the detailed
+router's count, and the kit's deck found no marker at either level.
