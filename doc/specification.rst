@@ -31,12 +31,14 @@ The two levels are listed below with their planned and placed size.
      - Routing layers
    * - secy_port
      - about 25,000 each
-     - 37,472 with taps (run port-place-02)
+     - 37,472 with taps (run port-place-02), 46,381 cells without taps
+       after the route ECO (run port-route-16)
      - 2 x fakeram7_128x64 (1RW)
      - M1 to M6
    * - secy_top
      - about 16,000 of its own
-     - 23,302 own cells and 8,336 taps (run top-place-01)
+     - 23,302 own cells and 8,336 taps (run top-place-01), 26,122 own
+       cells without taps after the route ECO (run top-route-05)
      - 8 x fakeregfile_128x64 (1R1W)
      - M1 to M7, supply on M8 and M9
 
@@ -44,12 +46,15 @@ The number of classifier rules per port (parameter ``RULES``) sets the
 partition's size, and throughput does not depend on it. It was planned at 16.
 The first placement (run port-place-01) set it to 12, the accepted value that
 comes nearest 25,000 placed instances per partition. Even at 12 the partition
-is well over that estimate, because it holds 13,390 flip-flops against about
-10,000 planned, most of them in the beat FIFO and the descriptor queue. The
-four partitions and the top's own cells come to about 173,000 placed
-instances against the 116,000 estimated, which stays an open item. The
-synthesized netlists (33,841 cells for the partition, 17,470 for the top's own
-logic) are within the limit of twice each estimate (50,000 and 32,000).
+is well over that estimate, because it holds 13,649 flip-flops (run
+port-route-15) against about 10,000 planned, most of them in the beat FIFO and
+the descriptor queue. The four partitions and the top's own cells came to
+about 173,000 placed instances in runs port-place-02 and top-place-01, and the
+flat timing run on the final netlists of runs port-route-15 and top-route-05
+counted 211,049 instances. Against the 116,000 estimated this stays an open
+item. The synthesized netlists (39,299 cells for the partition in run
+port-route-16, 17,443 for the top's own logic in run top-route-05) are within
+the limit of twice each estimate (50,000 and 32,000).
 
 The ports and registers are specified in the SecY Egress Block Interface
 document.
@@ -185,7 +190,7 @@ between, and every SRAM output is registered before any logic. The 6 cycles
 between 12 and the 18-cycle bound are used by admission (section 2.6). A
 register stage added to the lookup raises the 12 to 13 and costs one FIFO
 entry (521 flip-flops, about 190 um2). The plan reserved area for two such
-stages. The outline as built (section 7.1) was sized from the placed design
+stages. The outline as built (section 7.1) was sized from the routed design
 and has room for less than one, so an added stage needs a new outline.
 
 2.6 Admission
@@ -256,7 +261,12 @@ That path set the partition's setup WNS at sign-off (-37.0 ps at SS, into
 port-route-13, where synthesis folded ``out_ready`` into the increment's
 carry chain, six gates from the pin (-14.3 ps at global route). The head
 slot copies followed after run port-route-14, whose sign-off read -7.9 ps
-from ``out_ready`` through their rotate enable. Clock gates in this
+from ``out_ready`` through their rotate enable. The sign-off of run
+port-route-16 read -9.5 ps at SS on the path that remains, from
+``out_ready`` through the NAND2x1 that makes the hold enable of 9 output
+register lanes and drives them at a 77 ps slew. Through the partition's timing
+view the same miss sets the top's setup WNS (-26.8 ps at ``p3_out_ready``, run
+top-route-06). Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 
@@ -431,8 +441,8 @@ explored.
 
 Both starvation bounds are tight, since each assertion fails with a limit of
 one. With the block's five requesters the same argument gives at most four
-passes. The runs below used 15 threads, with the generated C compiled at
-``-O2 -mcx16``.
+passes. The runs below (``make model`` at commit 0330683) used 15 threads,
+with the generated C compiled at ``-O2 -mcx16``.
 
 ===========  ===========  =============  ===========  ==============
 Model        States       Rules fired    Time         Memory
@@ -577,14 +587,23 @@ the middle of the flip-flops that it clocks.
 
 The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5.
 The SRAM clock pins are taken off the clock net before the tree is built.
-Afterwards each gets a buffer of its own, of the leaf buffers' type, fed from
-the net that feeds the nearest ungated leaf buffer, so that each SRAM is
+Afterwards each SRAM gets a buffer of its own, of the leaf buffers' type, fed
+from the net that feeds the nearest ungated leaf buffer, so that each SRAM is
 clocked with the registers around it, one buffer stage down like them,
-rather than on an early macro tree. Joined to the leaf itself, as before
+rather than on an early macro tree. In the partition the buffer is placed
+halfway between that leaf buffer and the pin. A register file of the top has
+two clock pins, which share its buffer, placed at the macro's pins
+(``SRAM_CLOCK_BUFFERS = macro``). Joined to the leaf itself, as before
 commit 7c8d7f3, the SRAM's clock pin slowed the leaf's edge: 60.75 ps of
 clock-pin slew at TT beside an SC-table SRAM in run port-route-15, and
 81.0 ps at the configuration bridge's registers beside the top's PN banks in
-run top-route-05. A lockup
+run top-route-05. With the buffers the worst clock-pin slew at TT was
+35.4 ps in the partition (run port-route-16) and 43.25 ps at the top (run
+top-route-06). In that top run each register file clock pin still had a
+buffer of its own halfway to the leaf buffer, and the two buffers of a
+register file stood beside that leaf buffer, where the top's worst VSS drop
+lay (section 8.2). The shared buffer at the macro's pins was added after that
+run and has not been built in a recorded run. A lockup
 latch that follows a partition's scan segment stands beside the first top
 flip-flop of its run and hangs on an ordinary leaf of the top's tree, never
 on the net at a partition's ``clk`` pin.
@@ -609,7 +628,8 @@ lists them as registers clocked apart for pin timing (``[[timing.offset]]``,
 with its reason). The partition's timing views and flat timing carry their
 real clock arrival, so the top's budget for ``out_ready`` is timed against
 it. The other 1,825 port registers lay within 35.3 ps of their mean at SS
-in the sign-off run of port-route-15.
+in the sign-off of run port-route-15, and the port registers within 33.6 ps
+in that of run port-route-16.
 
 At the top, the tree builder puts the four partition pins on a macro tree
 of their own. Each pin then gets a buffer beside it, which clocks nothing
@@ -731,8 +751,8 @@ inputs and outputs is::
 
 The top joins each partition segment to a chain of its own flip-flops to make
 a chain of length ``m``, and makes up the rest of the 64 from its own
-flip-flops alone. The planned figures and those of the first synthesis are
-listed below.
+flip-flops alone. The planned figures, those of the first synthesis and those
+of the latest stitched netlists are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -741,11 +761,11 @@ listed below.
    * - Quantity
      - Planned
      - First synthesis
-     - Stitched (port-route-02)
+     - Stitched (runs port-route-15 and top-route-04)
    * - Flip-flops per partition, F
      - 10,000
      - 13,390 (run port-place-02)
-     - 13,393
+     - 13,649
    * - Flip-flops of the top on chains
      - 4,000
      - 3,372 (run top-place-01)
@@ -753,19 +773,19 @@ listed below.
    * - All flip-flops on chains
      - 44,000
      - 56,932
-     - 56,880
+     - 57,904
    * - Mean chain length, m
      - 687.5
      - 889.6
-     - 888.8
+     - 904.8
    * - Allowed chain length (m within 5%)
      - 653 to 722
      - 846 to 934
-     - 845 to 933
+     - 860 to 949
    * - Whole chains per partition, floor(F / m)
      - 14
      - 15
-     - 15 of 889 (``SCAN_CHAIN_LENGTH``)
+     - 15 of 905 (``SCAN_CHAIN_LENGTH``)
    * - Partition scan inputs and outputs, N
      - 15
      - 16 (``SCAN_CHAINS``)
@@ -773,7 +793,7 @@ listed below.
    * - Partition segment, F - floor(F / m) m
      - 375
      - about 47
-     - 58
+     - 74
    * - Top flip-flops joined to each segment
      - 312 or 313
      - 843
@@ -792,9 +812,9 @@ flip-flops all sit on the four chains that carry the partitions' short
 segments. ``SCAN_CHAINS`` is a local parameter of the partition's RTL. The top
 never overrides a partition parameter.
 
-The partition at commit f3d1ddf holds 13,644 flip-flops (run
-port-route-14), so ``m`` is (4 x 13,644 + 3,308) / 64 = 904.4 and
-``SCAN_CHAIN_LENGTH`` is 905. That run was still stitched with 899, as 15
+The partition at commit f3d1ddf held 13,644 flip-flops (run
+port-route-14), so ``m`` was (4 x 13,644 + 3,308) / 64 = 904.4 and
+``SCAN_CHAIN_LENGTH`` became 905. That run was still stitched with 899, as 15
 chains of 899 and a segment of 159, and the top's chains through its
 segments then came to 986 flip-flops, 9% over the mean, which the top's
 stitching rejects.
@@ -855,9 +875,9 @@ alone does not stop a run. A new run needs the command cleared and set again.
 -------------
 
 The partition is a rectangle with its long axis west to east, along the data.
-Its size is set by the frozen RTL at ``RULES`` = 12, whose 13,551 scan
-flip-flops take 59% of the placed cell and macro area. The table lists the
-content of the placed partition of run port-route-07.
+Its size is set by the frozen RTL at ``RULES`` = 12, whose scan flip-flops
+(13,551 in run port-route-07) take 59% of the placed cell and macro area. The
+table lists the content of the placed partition of run port-route-07.
 
 ==============================================  ===========  ===========
 Placed content (run port-route-07)              Count        Area (um2)
@@ -879,7 +899,8 @@ utilization in run port-route-05, whose sign-off cell and macro area was
 16,647 um2). With a ring of 1.08 um for the pins the outline is 184.572 um
 by 93.42 um (17,243 um2). The placed design of run port-route-07 fills 50.2%
 of it, which leaves the growth room, and the floorplan check holds the placed
-design between 48% and 54%.
+design between 48% and 54%. At sign-off the design of run port-route-16
+filled 54.91% of the core (9,141 um2 of cells and macros).
 
 The plan had estimated 10,000 flip-flops and 15,000 other cells (6,571 um2
 with the SRAMs, a core of 12,168 um2). The beat FIFO (14 entries of 521 bits,
@@ -1009,7 +1030,8 @@ the bar, with one cut bar (``flow/secy_port/sram_vias.tcl``). The SRAM grid's
 south halo stops 135 nm short of the rows', so that the core's M5 straps
 reach the upper rail of the top row under each SRAM; cut back to the rail
 below, they left that rail fed only from the side pairs, 21.6 um apart
-(0.465% of VSS drop in run port-route-15). Two more M6
+(0.465% of VSS drop in run port-route-15). In run port-route-16 that rail no
+longer appears among the worst points. Two more M6
 pairs cross the SRAM band between the regular ones, the upper just inside the
 north edge. The top's M7 straps cross the partitions' M6 pins and drop vias
 onto each.
@@ -1052,6 +1074,22 @@ Top grid, bumps to partition pins   2.0%          14.0 mV
 Total at workload power             2.4%          16.8 mV
 ==================================  ============  ==================
 
+The latest sign-off runs read the drops below at the workload's power. Both
+levels miss their share on VSS, each at SRAM clock buffers that stand beside a
+leaf buffer of the register tree (section 5.1).
+
+==========  ======  ======  =============
+Level       VDD     VSS     Run
+==========  ======  ======  =============
+Partition   0.289%  0.450%  port-route-16
+Top         1.822%  2.170%  top-route-06
+==========  ======  ======  =============
+
+The IR split script did not run on these two builds. On runs port-route-15
+and top-route-05 it read 2.484% on VDD and 2.696% on VSS for both levels
+together at 1.25 times the workload's power, within 3%, and failed only on
+the partition's VSS drop of 0.465%.
+
 8.3 M8 and M9 straps
 --------------------
 
@@ -1072,10 +1110,13 @@ Drop allowed in M8 and M9                            1.5% (10.5 mV)
 ===================================================  ===================
 
 The power is the upper end of the 80 to 95 mW estimated for the workload at
-TT, SRAMs included at 2 mW each, and stays an estimate until the first routed
-run measures it. The derivation uses the planned die. The built die
-(80,925 um2) spreads the current over more bumps, while the larger partition
-raises the power, so the strap width is kept until that measurement. The kit's technology LEF gives no sheet resistance,
+TT, SRAMs included at 2 mW each. The derivation uses the planned die. The
+built die (87,085 um2) spreads the current over more bumps, while the larger
+partition raises the power. The sign-off of run top-route-06 reported
+169.6 mW for the block, with the four partitions at 23.64 mW each (run
+port-route-16) and every SRAM counted as in section 8.1. The derivation has
+not been repeated with that figure, and the straps keep the width derived
+below. The kit's technology LEF gives no sheet resistance,
 and its extraction rules give 8.4 and 8.9 ohm/um for the 40 nm minimum width
 of M8 and M9 (0.34 and 0.36 ohm/sq). The sign-off IR check takes 0.40 ohm/sq,
 which is used here. Of the top's 2.0%, 0.5% is left for the M7 straps, the
@@ -1098,13 +1139,15 @@ gives 2.7 ohm/sq and a drop of 7.9 mV (1.13%). The
 remaining 0.37% of the top's share covers the die edges, where the disc model
 is optimistic.
 
-The first whole sign-off run of the top (commit fd74a4f) read 4.91% on VDD,
-at the PN banks, where sign-off's count of each SRAM (section 8.1) puts a
-current density several times the logic's. The built grid therefore halves
-the strap pitch to 5.4 um for each rail, which gives 1.35 ohm/sq and 4.0 mV
-(0.57%) in the model above, and adds the M5 and M7 pairs over the banks. A
-PDNSim study on the placed top read 1.77% with this grid. The sign-off IR
-check on the routed top is the judge of the figure.
+The first whole sign-off run of the top (run top-route-02, commit fd74a4f)
+read 4.91% on VDD, at the PN banks, where sign-off's count of each SRAM
+(section 8.1) puts a current density several times the logic's. The built
+grid therefore halves the strap pitch to 5.4 um for each rail, which gives
+1.35 ohm/sq and 4.0 mV (0.57%) in the model above, and adds the M5 and M7
+pairs over the banks. A PDNSim study on the placed top read 1.77% with this
+grid. The sign-off IR check on the routed top is the judge of the figure. It
+read 1.70% on VDD and 1.69% on VSS in run top-route-05, and 1.822% and
+2.170% in run top-route-06 (section 8.2).
 
 9. Timing Budgets
 =================
@@ -1219,7 +1262,12 @@ the budgets assume; the top's repair buffers its nets to it, and the top's
 sign-off checks it (``flow/secy_top/port_views.tcl``). Without it, the top
 drove band inputs at up to 443 ps at SS in run top-route-05, and the hold
 buffer inside the partition on such an input then took 313 ps, which only
-flat timing saw (-108.6 ps).
+flat timing saw (-108.6 ps). With the limit, the sign-off of run top-route-06
+still found 5 partition input pins over it at SS, the worst
+``u_port2/cfg_wdata[5]`` at 192.8 ps, which the repair after global routing
+had read within it on estimated wires. The flat timing run of that build was
+cut off before its summary. Its logs, which are not its verdict, read setup
+-24.1 ps at SS at ``u_port3/u_pn_client/response_exhausted``.
 
 9.3 Threshold voltage
 ---------------------
@@ -1227,7 +1275,9 @@ flat timing saw (-108.6 ps).
 LVT is the primary threshold. SLVT is allowed on at most 32% of the
 instances, and is planned for the ``out_ready`` tree, the forwarding loop and
 the SRAM input paths, which the BIST multiplexers lengthen. The top's own
-cells were 16% SLVT after placement (run top-place-01).
+cells were 16% SLVT after placement (run top-place-01) and 17.25% after the
+route ECO (run top-route-05). The partition was 15.15% SLVT after the route
+ECO (run port-route-16).
 
 The partition's last stage before fill (``flow/secy_port/route_eco.tcl``)
 changes only the threshold flavour of routed cells, which keeps each cell's
@@ -1245,9 +1295,11 @@ in a session of its own, then, at each round, times the whole design afresh:
 
 The clock network is never swapped. A round that takes the other check more
 than 1 ps below both its value before the round and its target is undone,
-and its worst path is written to the log. In run port-route-15 the stage left
-no pin over its slew limit, took hold from -0.7 to +3.4 ps, and left setup at
--8.7 ps in the flow's two-corner session (TNS -401.9 to -328.3 ps).
+and its worst path is written to the log. In run port-route-16 the stage read
+setup -9.4 ps and hold +5.4 ps in the flow's two-corner session. One driver
+made faster for slew and 64 cells made faster for setup took TNS from -403.3
+to -316.2 ps with the worst path unchanged, and no pin was left over its slew
+limit.
 
 10. Verification
 ================

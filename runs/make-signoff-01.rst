@@ -28,6 +28,8 @@ top's sign-off on 10. The time from start to the top's sign-off verdict was
 ``port-route-16.rst`` and ``top-route-06.rst``.
 
 Both sign-off runs failed partly on stale pending rows (the partition's
-clock-slew row, the top's clock and DRC rows), and the top's record check
-on figures of an older run; those rows and the record file are brought up
-to date since.
+clock-slew row, the top's clock and DRC rows), which are removed since, and
+the top's record check on figures of an older run. The partition's rows of
+runs/signoff.csv were written by a run with ``--record`` at f9eb632; the
+top's rows still hold top-route-05's figures, and ``make signoff
+SIGNOFF_FLAGS=--record`` writes both levels' rows from its own runs.
