@@ -243,12 +243,22 @@ shared as below. The measured figures are the latest sign-off runs.
 ==============================  ======  ======================  =============================================
 Part                            Share   Measured, VDD and VSS   Run
 ==============================  ======  ======================  =============================================
-Partition grid, M1 to M6        0.4%    0.77% and 0.81%         port-route-05, sign-off checks at 6f35485
-Top grid, bumps to partitions   2.0%    4.91% and 3.87%         top-route-02, whole sign-off run at fd74a4f
-Both levels                     2.4%    7.86% and 6.58% at      ``make check-ir`` at fd74a4f
-                                        1.25 times the power,
-                                        against 3%
+Partition grid, M1 to M6        0.4%    0.289% and 0.450%       port-route-16, whole sign-off run inside
+                                                                ``make signoff`` at 7c8d7f3
+Top grid, bumps to partitions   2.0%    1.822% and 2.170%       top-route-06, the same ``make signoff``
+Both levels                     2.4%    2.484% and 2.696% at    ``make check-ir`` on port-route-15 and
+                                        1.25 times the power,   top-route-05 (it did not run on the later
+                                        against 3%              builds)
 ==============================  ======  ======================  =============================================
+
+The partition's worst VSS point lies at ``sram_clkbuf_0`` and
+``clkbuf_leaf_90_clk_regs`` (48.6, 91.26 um), the SA-table SRAM's clock
+buffer and the leaf buffer whose input net it shares, side by side near the
+partition's north edge. The top's lies at ``sram_clkbuf_12`` and ``13``
+beside ``clkbuf_leaf_127_clk_regs`` (155.52, 236.79 um), the two clock
+buffers of one register file next to their leaf buffer; the top's flow now
+gives each register file one clock buffer at its pins, which no recorded
+run has built yet.
 
 Sign-off counts each SRAM at its Liberty power plus 2 mW (5.09 mW for an SC
 table, 8.05 mW for a PN bank), and the worst drops lie at the SRAMs.
@@ -531,25 +541,32 @@ stands in ``signoff/pending``.
 ===========================  ==============================================================  =====================
 Item                         Figure                                                          Run
 ===========================  ==============================================================  =====================
-Partition setup              -6.5 ps at SS, 51 endpoints, -157.7 ps in all, from             port-route-15,
-                             ``out_ready`` into the output register lanes                    whole sign-off run at
-                                                                                             cd4242c
-Partition clock-pin slew     60.75 ps at TT (at most 60) at 2 pins                           same
-Partition IR drop            0.465% on VSS (share 0.4%) under the first SRAM's halo          same
-Top setup                    -23.4 ps at SS at ``p3_out_ready``, the partition's own         top-route-05, whole
-                             ``out_ready`` miss read through its timing view                 sign-off run at
-                                                                                             932680f
-Top clock-pin slew           81.0 ps at TT at 12 pins                                        same
-Top DRC                      1,337 M4.W.3 markers inside the partitions, over their SRAMs    same
-Flat timing                  setup -108.6 ps at SS into the partitions' PN response          ``make flat-sta`` at
-                             registers; hold -4.5 ps at FF at the read-select copies         2c91215
+Partition setup              -9.5 ps at SS, 93 endpoints, -324.2 ps in all, from             port-route-16,
+                             ``out_ready`` through the lanes' hold-enable NAND2x1 into the   whole sign-off run
+                             output register lanes                                           inside ``make
+                                                                                             signoff`` at 7c8d7f3
+Partition IR drop            0.450% on VSS (share 0.4%) at an SRAM clock buffer beside its   same
+                             leaf buffer, near the north edge
+Top setup                    -26.8 ps at SS at ``p3_out_ready`` (5 endpoints), the           top-route-06, the
+                             partition's own ``out_ready`` miss read through its timing      same ``make
+                             view                                                            signoff``
+Top IR drop                  2.170% on VSS (share 2.0%) at a register file's two clock       same
+                             buffers beside their leaf buffer
+Top electrical               5 partition input pins over the views' 80 ps limit at SS,       same
+                             worst ``u_port2/cfg_wdata[5]`` at 192.8 ps
+Flat timing                  setup -24.1 ps at SS in func at                                 logs of ``make
+                             ``u_port3/u_pn_client/response_exhausted``; the PN bank's       flat-sta`` inside the
+                             ``older_word`` registers 60.0 ps after the mean clock arrival   same ``make signoff``,
+                             at SS (at most 45.5 ps); hold met (+3.0 ps SS, +4.3 ps FF).     cut off before its
+                             These are read from its logs, not its verdict.                  summary
 ===========================  ==============================================================  =====================
 
 The beat FIFO's read-select copies in each partition are clocked late on
 purpose, up to 61.9 ps after the mean clk arrival at SS in flat timing,
 so that ``out_ready`` reaches them; the partition's timing views carry that
-arrival. The IR drop of both levels together is within its 3%
-(2.484% on VDD, 2.696% on VSS, ``make check-ir``).
+arrival. The IR drop of both levels together was within its 3%
+(2.484% on VDD, 2.696% on VSS, ``make check-ir`` on port-route-15 and
+top-route-05).
 
 The SRAM Liberty views have one typical corner only, so every timing figure
 through an SRAM pin is an estimate. The IDCODE carries no manufacturer or
