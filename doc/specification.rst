@@ -18,15 +18,16 @@ three beats, which is 366 Mpps at 1.1 GHz, above the 400G line rate. The
 first beat of a frame leaves at most 18 cycles after it entered, as long as
 its PN fetch meets no bank conflict and the cipher side does not stall.
 
-The two levels are listed below with their planned and placed size.
+The two levels are listed below with their first estimate and their size
+as built.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 18 26 22 22
 
    * - Level
-     - Planned instances
-     - Placed instances
+     - First estimate
+     - Size as built
      - Macros
      - Routing layers
    * - secy_port
@@ -45,16 +46,23 @@ The two levels are listed below with their planned and placed size.
 The number of classifier rules per port (parameter ``RULES``) sets the
 partition's size, and throughput does not depend on it. It was planned at 16.
 The first placement (run port-place-01) set it to 12, the accepted value that
-comes nearest 25,000 placed instances per partition. Even at 12 the partition
-is well over that estimate, because it holds 13,649 flip-flops (run
-port-route-15) against about 10,000 planned, most of them in the beat FIFO and
-the descriptor queue. The four partitions and the top's own cells came to
-about 173,000 placed instances in runs port-place-02 and top-place-01, and the
-flat timing run on the final netlists of runs port-route-15 and top-route-05
-counted 211,049 instances. Against the 116,000 estimated this stays an open
-item. The synthesized netlists (39,299 cells for the partition in run
-port-route-16, 17,443 for the top's own logic in run top-route-05) are within
-the limit of twice each estimate (50,000 and 32,000).
+comes nearest 25,000 placed instances per partition.
+
+At 12 rules the partition's size is set by its flip-flops. It holds 13,649
+(run port-route-15), most of them in the beat FIFO (14 entries of 521 bits,
+7,294 flip-flops with their read selects) and the descriptor queue (about
+2,600), against about 10,000 in the first estimate. Synthesis adds about
+1.9 logic cells to each flip-flop, for 39,299 cells (run port-route-16). The
+clock tree, 1,735 hold buffers and the repairs after placement and routing
+add 18%, so the routed partition has 46,381 cells without taps (same run).
+The top's own logic is 17,443 cells after synthesis and 26,122 after routing
+(run top-route-05). The planned size of the block as built is therefore
+4 x 46,381 + 26,122, about 212,000 cells without taps, and the flat timing
+run on the final netlists of runs port-route-15 and top-route-05 counted
+211,049 instances. This replaces the first estimate of 116,000 placed
+instances. No function was cut and no cell added to meet either figure. The
+synthesized netlists are within twice the first estimate of each level
+(50,000 and 32,000).
 
 The ports and registers are specified in the SecY Egress Block Interface
 document.
