@@ -50,6 +50,7 @@ top-route-04   secy_top   final (22)    -455         -2.205    +7.0       0     
 top-route-05   secy_top   final (22)    -23.4        -0.071    +7.0       0         0       die 87,085
 port-route-16  secy_port  final (23)    -9.5         -0.324    +7.3       0         0       9,141 cells+macros, 54.91%
 top-route-06   secy_top   final (23)    -26.8        -0.088    +7.0       0         0       die 87,085
+port-cts-02    secy_port  tree (24)     -1.8         -0.003    +9.0       n/a       n/a     core 16,647
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -111,4 +112,6 @@ on the top built on port-route-15's views (setup at SS in func, hold at FF in fu
 the kit's deck found 1,337 M4.W.3 markers over the partitions' SRAMs. (23) The whole sign-off runs inside
 ``make signoff`` on a clean clone of commit 7c8d7f3 (run make-signoff-01;
 setup at SS, hold at FF, worst over the four modes); DRC is the detailed
-router's count, and the kit's deck found no marker at either level.
+router's count, and the kit's deck found no marker at either level. (24) The flow's
+slack after the tree and its repair, both corners in one session, on the
+placed database of commit 6086c4d.

@@ -50,7 +50,20 @@ proc register_leaves {root} {
 # leaf buffers, and with a buffer for each pin halfway there the two stood
 # side by side with the leaf buffer: sign-off's worst VSS drop, 2.17% at
 # sram_clkbuf_12 and 13 beside clkbuf_leaf_127_clk_regs (run top-route-06).
+#
+# SRAM_CLOCK_BUFFER_WEST moves each buffer that far west of its SRAM's clock
+# pin. The SRAMs' pins face west, and the M5 strap pair beside a pin edge
+# lies in the rows' halo with no vias down to the rails, so a buffer there
+# draws its current along the rails from the next pair 5.4 um west. In the
+# partition the SA-table SRAM's buffer, 2.3 um from its leaf buffer, carried
+# sign-off's worst VSS drop (0.450%, run port-route-16); moved 2.7 um west
+# and two rows down, the flow's own grid analysis read 1.26 mV at it
+# against 2.22 mV, and 1.00 mV at the leaf buffer.
 set per_macro [expr {[info exists ::env(SRAM_CLOCK_BUFFERS)] && $::env(SRAM_CLOCK_BUFFERS) eq "macro"}]
+set buffer_west 0
+if {[info exists ::env(SRAM_CLOCK_BUFFER_WEST)]} {
+    set buffer_west [expr {round($::env(SRAM_CLOCK_BUFFER_WEST) * [$block getDbUnitsPerMicron])}]
+}
 set macro_nets [dict create]
 set sram_buffers 0
 foreach entry $::sram_clock_pins {
@@ -96,11 +109,15 @@ foreach entry $::sram_clock_pins {
     set net [odb::dbNet_create $block "clknet_$name"]
     $net setSigType CLOCK
     lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    if {$per_macro} {
+    if {$buffer_west} {
+        $buffer setLocation [expr {round($pin_x) - $buffer_west}] [expr {round($pin_y)}]
+    } elseif {$per_macro} {
         $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-        dict set macro_nets $inst_name $net
     } else {
         $buffer setLocation [expr {($leaf_x + round($pin_x)) / 2}] [expr {($leaf_y + round($pin_y)) / 2}]
+    }
+    if {$per_macro} {
+        dict set macro_nets $inst_name $net
     }
     $buffer setPlacementStatus PLACED
     foreach buffer_iterm [$buffer getITerms] {
