@@ -23,15 +23,15 @@ straps as sources, after moving named cells by a given offset. It compares
 placements only. On the clock-tree database of the make signoff at 6086c4d
 (the same database as port-route-16), VSS at the cells:
 
-=========================  =========  ================  =====================
-Placement of sram_clkbuf_0 At (um)    sram_clkbuf_0     clkbuf_leaf_90
-=========================  =========  ================  =====================
-As built (halfway)         48.2, 91.3 2.221 mV          2.221 mV (same rail)
-4 rows down                48.2, 90.2 2.086 mV          0.991 mV
-2.7 um west, 4 rows down   45.5, 89.9 1.255 mV          1.000 mV
-8.1 um west, 4 rows down   40.1, 90.5 1.855 mV          0.984 mV
-10.8 um west, 4 rows down  37.3, 90.5 1.832 mV          0.983 mV
-=========================  =========  ================  =====================
+==========================  ==========  =============  ====================
+Placement of sram_clkbuf_0  At (um)     sram_clkbuf_0  clkbuf_leaf_90
+==========================  ==========  =============  ====================
+As built (halfway)          48.2, 91.3  2.221 mV       2.221 mV (same rail)
+4 rows down                 48.2, 90.2  2.086 mV       0.991 mV
+2.7 um west, 4 rows down    45.5, 89.9  1.255 mV       1.000 mV
+8.1 um west, 4 rows down    40.1, 90.5  1.855 mV       0.984 mV
+10.8 um west, 4 rows down   37.3, 90.5  1.832 mV       0.983 mV
+==========================  ==========  =============  ====================
 
 The leaf buffer alone reads under half of the pair's drop, and the SRAM
 buffer reads least beside the first strap pair west of the halo.
