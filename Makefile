@@ -60,11 +60,12 @@ PORT_LATE_FLOW = $(PORT_FLOW) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0 \
 port-cts:
 	$(PORT_LATE_FLOW) cts
 
-# The repair after global routing works on the worst 5% of the failing
-# endpoints. Over all of them, in run port-route-09, it stayed at -16 ps for
-# 1,400 iterations (25 minutes) on input-port paths of the output register.
+# The repair after global routing works on every failing endpoint, as when
+# port-final builds the stage. (Over all of them, in run port-route-09, it
+# stayed at -16 ps for 1,400 iterations; since port-route-11 it ends within
+# four minutes.)
 port-grt:
-	$(PORT_LATE_FLOW) TNS_END_PERCENT=5 grt
+	$(PORT_LATE_FLOW) grt
 
 # The router writes its violations after every iteration, so that those of
 # the first iterations can be read by kind and place.
