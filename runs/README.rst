@@ -51,6 +51,7 @@ top-route-05   secy_top   final (22)    -23.4        -0.071    +7.0       0     
 port-route-16  secy_port  final (23)    -9.5         -0.324    +7.3       0         0       9,141 cells+macros, 54.91%
 top-route-06   secy_top   final (23)    -26.8        -0.088    +7.0       0         0       die 87,085
 port-cts-02    secy_port  tree (24)     -1.8         -0.003    +9.0       n/a       n/a     core 16,647
+port-cts-02    secy_port  global (18)   -6.55        -0.065    -3.5       0         n/a     core 16,647
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global

@@ -59,3 +59,29 @@ Hold endpoints repaired   1,220                   1,258
 The worst of the two points falls by a third on the probe. The partition
 was not routed with the change, and sign-off has not read it; its figure
 stays that of port-route-16 until a routed build does.
+
+4. Global route
+===============
+
+The global-route stage was run on the tree of section 3 (3 threads, repair
+over every failing endpoint, as in port-final), against that of the make
+signoff at 6086c4d, which is port-route-16's:
+
+=======================  ==========================  ==========================
+Figure                   6086c4d (port-route-16)     port-cts-02
+=======================  ==========================  ==========================
+Setup after repair       -5.086 ps, 18 endpoints     -6.550 ps, 18 endpoints
+Hold after repair        +10.0 ps (margin met)       -3.530 ps, TNS -27.9 ps
+Worst hold endpoint      none                        ``u_beat_fifo/g_select[5]``
+                                                     ``.u_select_low/value[4]/D``
+=======================  ==========================  ==========================
+
+Hold repair inserted and removed buffers for 530 rounds at that read-select
+copy and ended with ``RSZ-0064``. The move changed nothing near the beat
+FIFO, so the miss comes from the tree and its hold repair landing
+differently (1,258 hold endpoints at the tree stage against 1,220): the
+read-select copies' inputs meet setup from ``out_ready`` with little room,
+and a small change in the tree leaves the repair no delay it can add there.
+The move is therefore not taken into the partition's configuration yet. The
+option stays in ``cts_repair.tcl`` for a build that also gives the
+``out_ready`` paths their room.

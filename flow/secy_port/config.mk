@@ -110,10 +110,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_KEEP_INPUTS       = out_ready
-
-# Each SRAM clock buffer stands 4.5 um west of its SRAM's clock pin, beside
-# the first strap pair that has vias down to the rails (see cts_repair.tcl).
-export SRAM_CLOCK_BUFFER_WEST = 4.5
 export PRE_GLOBAL_ROUTE_TCL   = $(PORT_FLOW)/grt_adjust.tcl
 
 # ============================================================================

@@ -77,10 +77,11 @@ records and the integration notes (section 9):
   changes no footprint. Three earlier attempts are listed in the pending row.
 - Partition VSS drop, 0.450%: an SRAM clock buffer beside the leaf buffer
   whose input net it shares, where the strap pair beside the SRAM's pins
-  has no vias to the rails. Since b9c3f82 the buffer stands 4.5 um west of
-  the pin, beside the next pair; at the tree stage the flow's grid analysis
-  read 1.50 mV against 2.22 mV at the worst of the two points (run
-  port-cts-02). No routed build or sign-off has read it yet.
+  has no vias to the rails. Moved 4.5 um west of the pin, beside the next
+  pair, the flow's grid analysis read 1.50 mV against 2.22 mV at the worst
+  of the two points, but the global route then read setup -6.55 ps and a
+  hold miss of -3.53 ps at a beat FIFO read-select copy (run port-cts-02),
+  so the move (`SRAM_CLOCK_BUFFER_WEST`) is not in the configuration yet.
 - Top: setup at `p3_out_ready` (the partition's miss through its view), IR
   drop at a register file's two clock buffers beside their leaf (one buffer
   per register file at its pins since b9a5d47, not yet built), and 5
