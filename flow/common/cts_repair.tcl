@@ -57,7 +57,7 @@ proc register_leaves {root} {
 # draws its current along the rails from the next pair 5.4 um west. In the
 # partition the SA-table SRAM's buffer, 2.3 um from its leaf buffer, carried
 # sign-off's worst VSS drop (0.450%, run port-route-16); moved 2.7 um west
-# and two rows down, the flow's own grid analysis read 1.26 mV at it
+# and four rows down, the flow's own grid analysis read 1.26 mV at it
 # against 2.22 mV, and 1.00 mV at the leaf buffer.
 set per_macro [expr {[info exists ::env(SRAM_CLOCK_BUFFERS)] && $::env(SRAM_CLOCK_BUFFERS) eq "macro"}]
 set buffer_west 0
