@@ -1,0 +1,40 @@
+===============================================================
+Run make-signoff-02: make signoff on a clean clone of 6086c4d
+===============================================================
+
+``make signoff TOP_CORES=10 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit 6086c4d with an empty build folder, started at 09:38 UTC. The
+machine of this run routes about 2.3 times slower than that of
+make-signoff-01 (a 2.0 GHz Xeon with 15 cores and 47 GB).
+
+1. Partition
+============
+
+``port-final`` took 14,730 s (4 h 5 min) on 12 threads, against 6,834 s in
+make-signoff-01. Every stage gave the same figures as port-route-16, from
+which no partition input differs: global route setup -5.086 ps after its
+repair, the detailed route's violations 24,179, 3,549, 2,689, 71, 7, 3, 3
+and 0, and the route ECO's -9.4 ps setup, TNS -316.2 ps, hold +5.4 ps, 64
+cells faster, SLVT 15.15% of 46,381 cells.
+
+=====================  ==================  ==================
+Step                   make-signoff-01     make-signoff-02
+=====================  ==================  ==================
+Synthesis              1 min 17 s          1 min 53 s
+Floorplan and grid     1 min 34 s          4 min 6 s
+Placement              9 min 44 s          15 min 30 s
+Clock tree and repair  4 min 38 s          6 min 7 s
+Global route, repair   7 min 9 s           12 min 29 s
+Detailed route         1 h 23 min 57 s     3 h 15 min 48 s
+Route ECO and fill     1 min 46 s          3 min 36 s
+Report and GDS         3 min 24 s          4 min 55 s
+=====================  ==================  ==================
+
+A clean-clone CI run shared the machine during synthesis, floorplan and
+placement.
+
+2. Sign-off and top
+===================
+
+The partition's sign-off run and the top's flow started at 13:43 UTC side
+by side.

@@ -38,12 +38,13 @@ that follow, so that run has no end.
   -24.1 ps setup at SS); `check-ir`, `scan-shift`, `xsim` and `handoff` did
   not run on these builds.
 
-A second `make signoff SIGNOFF_FLAGS=--record` was started on a clean clone
-of 6086c4d on a machine whose detailed routing runs about 2.5 to 3 times
-slower (the partition's first router iteration took 55 minutes against
-18.6). Its partition stages up to global routing gave the same figures as
-port-route-16 (setup -5.086 ps after the repair); it could not end within
-this working period, so it has no result here.
+A second `make signoff SIGNOFF_FLAGS=--record` runs on a clean clone of
+6086c4d (run make-signoff-02) on a machine whose detailed routing is about
+2.3 times slower. Its partition took 4 h 5 min to GDS (1 h 54 min before)
+and gave every figure of port-route-16 again, since no partition input
+changed; its top and sign-off runs had not ended when this status was
+written (`runs/make-signoff-02.rst`). On this machine `make signoff` does
+not fit in 6 hours.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
