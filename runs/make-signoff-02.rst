@@ -38,3 +38,16 @@ placement.
 
 The partition's sign-off run and the top's flow started at 13:43 UTC side
 by side.
+
+The top (run top-route-07) is built on port-route-16's views with one clock
+buffer for each register file at its pins (``SRAM_CLOCK_BUFFERS = macro``,
+commit b9a5d47). Its stages to global routing took 47 min 41 s on 10
+threads beside the partition's sign-off (clock tree 16 min 21 s, global
+route 9 min 7 s). The tree put each register file's buffer 2.6 to 22.1 um
+from the leaf buffer whose input net feeds it; the file whose two buffers
+carried top-route-06's worst VSS drop now has one, 4.7 um from
+``clkbuf_leaf_127_clk_regs``. After its repair the global route read setup
+-29.4 ps at ``u_port0/out_ready`` (4 endpoints, TNS -95.7 ps) and hold
++10.0 ps, against -30.4 ps in top-route-06. Its detailed route began at
+about 14:35 UTC; it and the runs after it had not ended when this record was
+written.

@@ -108,8 +108,8 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit 694329c
-in 19.3 minutes, beside the partition's flow on 12 threads.
+self-test. From a clean clone with an empty HOME it passed at commit b0c85b6
+in 22.8 minutes, beside the partition's sign-off and the top's flow.
 
 ## Make targets
 
