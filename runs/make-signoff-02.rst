@@ -41,7 +41,7 @@ by side.
 
 The top (run top-route-07) is built on port-route-16's views with one clock
 buffer for each register file at its pins (``SRAM_CLOCK_BUFFERS = macro``,
-commit b9a5d47). Its stages to global routing took 47 min 41 s on 10
+commit b9a5d47). Its stages to global routing took 47 min on 10
 threads beside the partition's sign-off (clock tree 16 min 21 s, global
 route 9 min 7 s). The tree put each register file's buffer 2.6 to 22.1 um
 from the leaf buffer whose input net feeds it; the file whose two buffers
