@@ -37,7 +37,18 @@ placement.
 ===================
 
 The partition's sign-off run and the top's flow started at 13:43 UTC side
-by side.
+by side. The partition's whole run (``signoff run signoff/secy_port.toml -j 5
+--record``) took 3,425 s and ended **SIGNOFF OPEN** with 26 checks passed
+and ``slack`` and ``ir`` open, both on their pending rows::
+
+    fail setup/func/SS: -0.009527 ns (at least 0), out_ready to
+        u_out_stage/g_data[1].u_lane/value[1]$_DFF_P_/D; 93 of 27663
+        endpoints miss, by 0.3242 ns in all
+    fail drop/VSS: 0.45029 % (at most 0.4), 3.15 mV at sram_clkbuf_0
+        (48.6, 91.26)
+
+The figures it wrote to runs/signoff.csv equal those already there from
+the run at f9eb632 on port-route-16's database.
 
 The top (run top-route-07) is built on port-route-16's views with one clock
 buffer for each register file at its pins (``SRAM_CLOCK_BUFFERS = macro``,

@@ -28,7 +28,8 @@ that follow, so that run has no end.
   clocks (35.4 ps clock-pin slew), equivalence, gate level, bench, coverage
   and mutants. Open: setup at SS (-9.5 ps) and VSS drop (0.450%). It failed
   only on a stale pending row, removed since; the same database gave
-  SIGNOFF OPEN with 26 passed at f9eb632 (`--record`).
+  SIGNOFF OPEN with 26 passed at f9eb632 (`--record`), and so did the
+  rebuild at 6086c4d below.
 - `secy_top`: 23 checks passed, DRC, clocks (43.25 ps), LVS and gate level
   among them. Open: setup (-26.8 ps at `p3_out_ready`), levels. Failed:
   IR drop (2.170% on VSS against 2.0%), electrical (5 partition input pins
@@ -42,8 +43,11 @@ A second `make signoff SIGNOFF_FLAGS=--record` runs on a clean clone of
 6086c4d (run make-signoff-02) on a machine whose detailed routing is about
 2.3 times slower. Its partition took 4 h 5 min to GDS (1 h 54 min before)
 and gave every figure of port-route-16 again, since no partition input
-changed; its top and sign-off runs had not ended when this status was
-written (`runs/make-signoff-02.rst`). On this machine `make signoff` does
+changed. Its whole partition sign-off run ended **SIGNOFF OPEN** at 6086c4d
+with 26 checks passed and `slack` and `ir` open. The top (run top-route-07,
+with one clock buffer per register file) read -29.4 ps setup and +10.0 ps
+hold at global route; its detailed route and everything after it had not
+ended when this status was written (`runs/make-signoff-02.rst`). On this machine `make signoff` does
 not fit in 6 hours.
 
 | target | specification | measured | run | commit |
