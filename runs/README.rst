@@ -52,6 +52,7 @@ port-route-16  secy_port  final (23)    -9.5         -0.324    +7.3       0     
 top-route-06   secy_top   final (23)    -26.8        -0.088    +7.0       0         0       die 87,085
 port-cts-02    secy_port  tree (24)     -1.8         -0.003    +9.0       n/a       n/a     core 16,647
 port-cts-02    secy_port  global (18)   -6.55        -0.065    -3.5       0         n/a     core 16,647
+top-route-07   secy_top   global (25)   -29.4        -0.096    +10.0      0         n/a     die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -115,4 +116,6 @@ the kit's deck found 1,337 M4.W.3 markers over the partitions' SRAMs. (23) The w
 setup at SS, hold at FF, worst over the four modes); DRC is the detailed
 router's count, and the kit's deck found no marker at either level. (24) The flow's
 slack after the tree and its repair, both corners in one session, on the
-placed database of commit 6086c4d.
+placed database of commit 6086c4d. (25) The flow's
+global route after its repair, both corners in one session, inside make
+signoff at 6086c4d (make-signoff-02); it was cut off in detailed routing.
