@@ -89,7 +89,7 @@ records and the integration notes (section 9):
   so the move (`SRAM_CLOCK_BUFFER_WEST`) is not in the configuration yet.
 - Top: setup at `p3_out_ready` (the partition's miss through its view), IR
   drop at a register file's two clock buffers beside their leaf (one buffer
-  per register file at its pins since b9a5d47, not yet built), and 5
+  per register file at its pins since b9a5d47, built only to global route in top-route-07), and 5
   partition input pins over the views' 80 ps limit.
 - Flat timing; the own checks on the final databases; `make signoff` within
   6 hours on the slower machine; release 1.0.
