@@ -391,6 +391,302 @@ for {set round 0} {$round < $round_limit} {incr round} {
 }
 
 # ============================================================================
+# Setup: capture clock leaves one flavour slower (useful skew)
+# ============================================================================
+
+# What is left after the data paths' swaps is out_ready into the output
+# register: the input arrives 630 ps after the clock of the register that the
+# port budgets count from, and the lanes' clock leaves come 38 to 43 ps
+# before that register (266 against 309 ps at SS in run port-route-16), so
+# the capture edge is that much earlier than the budget assumes. A leaf
+# buffer driving a failing capture register takes the next slower flavour of
+# its footprint: its sinks are clocked about 9 ps later at SS (5 ps at FF),
+# and no wire changes. A leaf is kept only if every register it clocks still
+# meets setup from its outputs by the setup guard and hold at its inputs by
+# the hold target; a leaf that clocks the budgets' reference register, a
+# macro or a clock gate is left; the tree builder's dummy loads count as
+# no register. On the sign-off database of port-route-16
+# the 19 such leaves took setup from -9.5 to -0.7 ps, and hold at their
+# sinks from 10.1 to 7.4 ps at FF.
+
+proc eco_reference_pin {} {
+    set index [lsearch -exact $::outside -reference_pin]
+    if {$index < 0} {
+        error "route_eco.tcl: the port budgets name no reference pin ($::outside)"
+    }
+    return [get_full_name [lindex $::outside [expr {$index + 1}]]]
+}
+
+# The clock pin's driver of each endpoint's register, gathered before any
+# other query (see eco_path_drivers)
+proc eco_capture_cells {path_ends} {
+    set pins {}
+    foreach path_end $path_ends {
+        lappend pins [$path_end pin]
+    }
+    set cells [dict create]
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
+    }
+    return $cells
+}
+
+proc eco_clock_driver {cell} {
+    set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pins] != 1} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pins] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+# Worst setup slack from a cell's outputs and worst hold slack at its data
+# inputs
+proc eco_cell_margins {cell} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            set value [get_property $pin slack_max]
+            if {$value ne "" && $value < $setup} {
+                set setup $value
+            }
+        } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
+            set value [get_property $pin slack_min]
+            if {$value ne "" && $value < $hold} {
+                set hold $value
+            }
+        }
+    }
+    return [list $setup $hold]
+}
+
+set slower_flavours {SL L R}
+set reference_pin [eco_reference_pin]
+set leaf_count 0
+for {set round 0} {$round < 2} {incr round} {
+    lassign $last setup_before hold_before
+    if {$setup_before >= $setup_target} {
+        break
+    }
+    set path_ends [find_timing_paths -path_delay max -group_path_count $path_limit \
+        -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+    set leaves [dict create]
+    dict for {name cell} [eco_capture_cells $path_ends] {
+        set driver [eco_clock_driver $cell]
+        if {$driver ne ""} {
+            dict set leaves [get_full_name $driver] $driver
+        }
+    }
+    set swaps {}
+    set leaf_sinks [dict create]
+    dict for {name driver} $leaves {
+        set inst [sta::sta_to_db_inst $driver]
+        set master_name [[$inst getMaster] getName]
+        if {![string match BUF* $master_name]} {
+            continue
+        }
+        set parts [eco_flavour $master_name]
+        if {![llength $parts]} {
+            continue
+        }
+        lassign $parts stem flavour
+        set rank [lsearch $slower_flavours $flavour]
+        if {$rank < 0 || $rank == [llength $slower_flavours] - 1} {
+            continue
+        }
+        set sinks {}
+        set usable 1
+        set reason ""
+        foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]] -filter "direction == input"] {
+            if {[get_full_name $sink] eq $reference_pin} {
+                set usable 0
+                set reason "the budgets' reference register"
+                break
+            }
+            set sink_cell [get_cells -of_objects $sink]
+            set sink_inst [sta::sta_to_db_inst $sink_cell]
+            set sink_master [$sink_inst getMaster]
+            # The tree builder's dummy loads (an inverter whose output
+            # drives nothing) carry no path
+            if {![$sink_master isSequential] && ![$sink_master isBlock]} {
+                set open 1
+                foreach out [get_pins -of_objects $sink_cell -filter "direction == output"] {
+                    set out_net [get_nets -quiet -of_objects $out]
+                    if {[llength $out_net] && [llength [get_pins -quiet -of_objects $out_net -filter "direction == input"]]} {
+                        set open 0
+                    }
+                }
+                if {$open} {
+                    continue
+                }
+            }
+            if {[$sink_master isBlock] || ![$sink_master isSequential]
+                || [string match ICG* [$sink_master getName]]} {
+                set usable 0
+                set reason "[get_full_name $sink] ([$sink_master getName])"
+                break
+            }
+            lappend sinks $sink_cell
+        }
+        if {!$usable || ![llength $sinks]} {
+            puts "route_eco.tcl: leaf $name left: it clocks [expr {$reason eq "" ? "no register" : $reason}]"
+            continue
+        }
+        set master [[ord::get_db] findMaster "$stem[lindex $slower_flavours [expr {$rank + 1}]]"]
+        set before_master [$inst getMaster]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+            continue
+        }
+        lappend swaps [list $inst $before_master]
+        dict set leaf_sinks [$inst getName] $sinks
+    }
+    if {![llength $swaps]} {
+        break
+    }
+    eco_retime
+    # A leaf whose registers lose their margins is restored
+    set kept {}
+    set undo {}
+    foreach swap $swaps {
+        lassign $swap inst master
+        set worst_setup 1e9
+        set worst_hold 1e9
+        foreach sink [dict get $leaf_sinks [$inst getName]] {
+            lassign [eco_cell_margins $sink] setup hold
+            set worst_setup [expr {min($worst_setup, $setup)}]
+            set worst_hold [expr {min($worst_hold, $hold)}]
+        }
+        if {$worst_setup < $setup_guard || $worst_hold < $hold_target} {
+            puts [format "route_eco.tcl: leaf %s restored: its registers' setup from outputs %.1f ps, hold %.1f ps" \
+                [$inst getName] $worst_setup $worst_hold]
+            lappend undo $swap
+        } else {
+            puts [format "route_eco.tcl: leaf %s to %s: its registers' setup from outputs %.1f ps, hold %.1f ps" \
+                [$inst getName] [[$inst getMaster] getName] $worst_setup $worst_hold]
+            lappend kept $swap
+        }
+    }
+    if {[llength $undo]} {
+        eco_undo $undo
+    }
+    eco_retime
+    set last [eco_report "leaf round $round, [llength $kept] slower,"]
+    lassign [eco_guard "leaf round $round" min $hold_before [lindex $last 1] $hold_target $round_tolerance $kept] \
+        undone slvt_change after_undo
+    if {$undone} {
+        set last $after_undo
+        break
+    }
+    incr leaf_count [llength $kept]
+    if {![llength $kept]} {
+        break
+    }
+}
+puts "route_eco.tcl: $leaf_count capture clock leaves one flavour slower"
+
+# ============================================================================
+# Setup: capture registers one flavour faster
+# ============================================================================
+
+# A faster flip-flop needs less setup time (20.4 against 24.2 ps at SS for
+# SDFHx1 SLVT against LVT) and launches earlier. A register that still
+# misses the setup target takes it if hold at its inputs and from its
+# outputs keeps the hold target; the others are restored.
+set flop_count 0
+for {set round 0} {$round < 2} {incr round} {
+    lassign $last setup_before hold_before
+    if {$setup_before >= $setup_target} {
+        break
+    }
+    set path_ends [find_timing_paths -path_delay max -group_path_count $path_limit \
+        -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+    set swaps {}
+    set swapped_cells [dict create]
+    dict for {name cell} [eco_capture_cells $path_ends] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        set parts [eco_flavour [$master getName]]
+        if {![llength $parts]} {
+            continue
+        }
+        lassign $parts stem flavour
+        set rank [lsearch $flavours $flavour]
+        if {$rank == [llength $flavours] - 1} {
+            continue
+        }
+        set next [lindex $flavours [expr {$rank + 1}]]
+        if {$next eq "SL" && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_max_pct} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster "$stem$next"]
+        if {$faster eq "NULL" || ![$inst swapMaster $faster]} {
+            continue
+        }
+        lappend swaps [list $inst $master]
+        dict set swapped_cells [$inst getName] $cell
+        if {$next eq "SL"} {
+            incr slvt_count
+        }
+    }
+    if {![llength $swaps]} {
+        break
+    }
+    eco_retime
+    set kept {}
+    set undo {}
+    foreach swap $swaps {
+        lassign $swap inst master
+        set cell [dict get $swapped_cells [$inst getName]]
+        set hold 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                continue
+            }
+            set value [get_property $pin slack_min]
+            if {$value ne "" && $value < $hold} {
+                set hold $value
+            }
+        }
+        if {$hold < $hold_target} {
+            lappend undo $swap
+            if {[string match *_SL [[$inst getMaster] getName]]} {
+                incr slvt_count -1
+            }
+        } else {
+            lappend kept $swap
+        }
+    }
+    puts "route_eco.tcl: flop round $round, [llength $kept] faster, [llength $undo] restored for hold"
+    if {[llength $undo]} {
+        eco_undo $undo
+    }
+    eco_retime
+    set last [eco_report "flop round $round, [llength $kept] faster,"]
+    lassign [eco_guard "flop round $round" min $hold_before [lindex $last 1] $hold_target $round_tolerance $kept] \
+        undone slvt_change after_undo
+    incr slvt_count $slvt_change
+    if {$undone} {
+        set last $after_undo
+        break
+    }
+    incr flop_count [llength $kept]
+    incr faster_count [llength $kept]
+    if {![llength $kept]} {
+        break
+    }
+}
+puts "route_eco.tcl: $flop_count capture registers one flavour faster"
+
+# ============================================================================
 # Hold: slower flavours
 # ============================================================================
 
