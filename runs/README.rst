@@ -53,6 +53,8 @@ top-route-06   secy_top   final (23)    -26.8        -0.088    +7.0       0     
 port-cts-02    secy_port  tree (24)     -1.8         -0.003    +9.0       n/a       n/a     core 16,647
 port-cts-02    secy_port  global (18)   -6.55        -0.065    -3.5       0         n/a     core 16,647
 top-route-07   secy_top   global (25)   -29.4        -0.096    +10.0      0         n/a     die 87,085
+top-route-07   secy_top   final (26)    -23.0        -0.064    +8.2       0         0       die 87,085
+port-route-17  secy_port  final (27)    +1.7         0         +7.4       0         0       9,141 cells+macros, 54.91%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -118,4 +120,10 @@ router's count, and the kit's deck found no marker at either level. (24) The flo
 slack after the tree and its repair, both corners in one session, on the
 placed database of commit 6086c4d. (25) The flow's
 global route after its repair, both corners in one session, inside make
-signoff at 6086c4d (make-signoff-02); it was cut off in detailed routing.
+signoff at 6086c4d (make-signoff-02); it was cut off in detailed routing. (26) The same
+run resumed from its detailed route in the next session, and its whole
+sign-off run (setup at SS, hold at FF, worst over the four modes); the kit's
+deck found no marker. (27) The whole sign-off run at commit 1ae9eb0 on
+port-route-16's routed database with the route ECO's leaf and flip-flop
+rounds (setup at SS, hold at FF, worst over the four modes); the detailed
+route is port-route-16's.

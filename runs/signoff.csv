@@ -6,26 +6,26 @@ secy_port,core_area_um2,16646.9
 secy_port,die_area_um2,17242.7
 secy_port,excepted_endpoints,2576
 secy_port,exceptions,10
-secy_port,hold_slack_ns,0.007261
+secy_port,hold_slack_ns,0.007354
 secy_port,max_delays_ns,0.90909
 secy_port,period_ns,0.90909
-secy_port,power_mw,23.6415
-secy_port,setup_slack_ns,-0.009527
+secy_port,power_mw,23.6159
+secy_port,setup_slack_ns,0.001749
 secy_port,synth_cells,39299
 secy_port,timed_endpoints,113330
 secy_port,wire_length_um,469940
 secy_top,bench_latency_cycles,18
 secy_top,bench_port_mpps,366.7
-secy_top,cell_area_um2,3562.45
+secy_top,cell_area_um2,3672.08
 secy_top,core_area_um2,86978.4
 secy_top,die_area_um2,87084.6
 secy_top,excepted_endpoints,3044
 secy_top,exceptions,25
-secy_top,hold_slack_ns,0.00697
+secy_top,hold_slack_ns,0.008159
 secy_top,max_delays_ns,55.9091
 secy_top,period_ns,0.90909
-secy_top,power_mw,74.7906
-secy_top,setup_slack_ns,-0.023432
+secy_top,power_mw,169.569
+secy_top,setup_slack_ns,-0.02299
 secy_top,synth_cells,17443
 secy_top,timed_endpoints,50080
-secy_top,wire_length_um,311390
+secy_top,wire_length_um,312429
