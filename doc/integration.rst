@@ -541,32 +541,34 @@ stands in ``signoff/pending``.
 ===========================  ==============================================================  =====================
 Item                         Figure                                                          Run
 ===========================  ==============================================================  =====================
-Partition setup              -9.5 ps at SS, 93 endpoints, -324.2 ps in all, from             port-route-16,
-                             ``out_ready`` through the lanes' hold-enable NAND2x1 into the   whole sign-off run
-                             output register lanes                                           inside ``make
-                                                                                             signoff`` at 7c8d7f3
-Partition IR drop            0.450% on VSS (share 0.4%) at an SRAM clock buffer beside its   same
-                             leaf buffer, near the north edge
-Top setup                    -26.8 ps at SS at ``p3_out_ready`` (5 endpoints), the           top-route-06, the
-                             partition's own ``out_ready`` miss read through its timing      same ``make
-                             view                                                            signoff``
-Top IR drop                  2.170% on VSS (share 2.0%) at a register file's two clock       same
-                             buffers beside their leaf buffer
-Top electrical               5 partition input pins over the views' 80 ps limit at SS,       same
-                             worst ``u_port2/cfg_wdata[5]`` at 192.8 ps
-Flat timing                  setup -24.1 ps at SS in func at                                 logs of ``make
-                             ``u_port3/u_pn_client/response_exhausted``; the PN bank's       flat-sta`` inside the
-                             ``older_word`` registers 60.0 ps after the mean clock arrival   same ``make signoff``,
-                             at SS (at most 45.5 ps); hold met (+3.0 ps SS, +4.3 ps FF).     cut off before its
-                             These are read from its logs, not its verdict.                  summary
+Partition IR drop            0.450% on VSS (share 0.4%) at an SRAM clock buffer beside its   port-route-17, whole
+                             leaf buffer, near the north edge                                sign-off run at
+                                                                                             1ae9eb0
+Partition setup margin       +1.7 ps at SS, ``out_ready`` into the output register lanes;    same
+                             met through useful skew of the lanes' clock leaves (section
+                             6 budgets unchanged)
+Top setup                    -23.0 ps at SS at ``p3_out_ready`` (4 endpoints), the           top-route-07, whole
+                             partition's ``out_ready`` miss of port-route-16 read through    sign-off run inside
+                             its timing view; the top is not yet built on port-route-17      ``make signoff`` at
+                                                                                             6086c4d
+Top IR drop                  2.057% on VSS (share 2.0%) at a register file's clock buffer    same
+                             at its pins
+Top electrical               3 partition input pins over the views' 80 ps limit at SS,       same
+                             worst ``u_port3/scan_in[1]`` at 139.3 ps
+Both levels' IR drop         3.134% on VSS at 1.25 times the workload's power (limit 3%);    ``make check-ir`` on
+                             2.732% on VDD                                                   the same runs
+Flat timing                  setup -25.3 ps at SS into ``u_port3``'s output register lanes   ``make flat-sta`` on
+                             (TNS -14.33 ns); hold -1.2 ps at SS at ``u_port1``'s beat       the same runs
+                             FIFO read-select copies; boundary arrival 47.9 to 50.9 ps
+                             after the mean clk arrival (at most 45.5 ps); met at FF
 ===========================  ==============================================================  =====================
 
 The beat FIFO's read-select copies in each partition are clocked late on
-purpose, up to 61.9 ps after the mean clk arrival at SS in flat timing,
-so that ``out_ready`` reaches them; the partition's timing views carry that
-arrival. The IR drop of both levels together was within its 3%
-(2.484% on VDD, 2.696% on VSS, ``make check-ir`` on port-route-15 and
-top-route-05).
+purpose, about 50 ps after the mean clk arrival at SS in flat timing, so
+that ``out_ready`` reaches them; the partition's timing views carry that
+arrival. In port-route-17 the output register's lanes and empty-flag copies
+are clocked about 9 ps later than the tree built them, by a slower
+threshold flavour of their leaf buffers, and 45 of them are SLVT flip-flops.
 
 The SRAM Liberty views have one typical corner only, so every timing figure
 through an SRAM pin is an estimate. The IDCODE carries no manufacturer or

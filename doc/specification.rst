@@ -274,7 +274,10 @@ port-route-16 read -9.5 ps at SS on the path that remains, from
 ``out_ready`` through the NAND2x1 that makes the hold enable of 9 output
 register lanes and drives them at a 77 ps slew. Through the partition's timing
 view the same miss sets the top's setup WNS (-26.8 ps at ``p3_out_ready``, run
-top-route-06). Clock gates in this
+top-route-06). Run port-route-17 meets it on the same route by useful skew:
+the route ECO clocks the lanes' leaf buffers one threshold flavour slower
+(about 9 ps at SS) and gives the capture flip-flops still short of the target
+a faster flavour, so that sign-off read +1.7 ps (section 9.3). Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 
@@ -1083,20 +1086,21 @@ Total at workload power             2.4%          16.8 mV
 ==================================  ============  ==================
 
 The latest sign-off runs read the drops below at the workload's power. Both
-levels miss their share on VSS, each at SRAM clock buffers that stand beside a
-leaf buffer of the register tree (section 5.1).
+levels miss their share on VSS, each at an SRAM clock buffer (section 5.1):
+in the partition beside a leaf buffer of the register tree, at the top at a
+register file's own buffer at its pins.
 
 ==========  ======  ======  =============
 Level       VDD     VSS     Run
 ==========  ======  ======  =============
-Partition   0.289%  0.450%  port-route-16
-Top         1.822%  2.170%  top-route-06
+Partition   0.287%  0.450%  port-route-17
+Top         1.897%  2.057%  top-route-07
 ==========  ======  ======  =============
 
-The IR split script did not run on these two builds. On runs port-route-15
-and top-route-05 it read 2.484% on VDD and 2.696% on VSS for both levels
-together at 1.25 times the workload's power, within 3%, and failed only on
-the partition's VSS drop of 0.465%.
+The IR split script (``make check-ir``) on port-route-16 and top-route-07
+read 2.732% on VDD and 3.134% on VSS for both levels together at 1.25 times
+the workload's power, so VSS misses its 3%. On runs port-route-15 and
+top-route-05 it read 2.484% and 2.696%.
 
 8.3 M8 and M9 straps
 --------------------
@@ -1154,8 +1158,9 @@ grid therefore halves the strap pitch to 5.4 um for each rail, which gives
 1.35 ohm/sq and 4.0 mV (0.57%) in the model above, and adds the M5 and M7
 pairs over the banks. A PDNSim study on the placed top read 1.77% with this
 grid. The sign-off IR check on the routed top is the judge of the figure. It
-read 1.70% on VDD and 1.69% on VSS in run top-route-05, and 1.822% and
-2.170% in run top-route-06 (section 8.2).
+read 1.70% on VDD and 1.69% on VSS in run top-route-05, 1.822% and
+2.170% in run top-route-06, and 1.897% and 2.057% in run top-route-07, with
+one clock buffer for each register file (section 8.2).
 
 9. Timing Budgets
 =================
@@ -1301,13 +1306,25 @@ in a session of its own, then, at each round, times the whole design afresh:
   while setup through them keeps 25 ps. A driver made faster for slew stays
   so.
 
-The clock network is never swapped. A round that takes the other check more
+* Capture clock leaves: a leaf buffer that clocks a register still under the
+  setup target takes the next slower flavour (LVT to RVT), which clocks its
+  registers about 9 ps later at SS. The leaf is kept only if its registers
+  keep 25 ps of setup from their outputs and 5 ps of hold at their inputs;
+  a leaf that clocks the port budgets' reference register, a macro or a
+  clock gate is left.
+* Capture registers: a flip-flop still under the setup target takes the next
+  faster flavour (SDFHx1 SLVT needs 20.4 ps of setup time at SS, LVT 24.2 ps),
+  if hold at its inputs and from its outputs keeps 5 ps.
+
+Apart from those leaves, the clock network is never swapped. A round that takes the other check more
 than 1 ps below both its value before the round and its target is undone,
 and its worst path is written to the log. In run port-route-16 the stage read
 setup -9.4 ps and hold +5.4 ps in the flow's two-corner session. One driver
 made faster for slew and 64 cells made faster for setup took TNS from -403.3
 to -316.2 ps with the worst path unchanged, and no pin was left over its slew
-limit.
+limit. In run port-route-17, on the same route, 37 leaves made slower and
+45 flip-flops made faster took the stage to +2.1 ps setup and +5.4 ps hold,
+and sign-off read +1.7 ps and +7.4 ps; SLVT is 15.25% after it.
 
 10. Verification
 ================

@@ -53,7 +53,7 @@ Electrical               5 pins over 80 ps at SS       3 pins over at SS
                                                        (``u_port3/scan_in[1]``
                                                        139.3 ps)
 DRC, LVS, gate level     pass                          pass
-Power (workload, TT)     74.8 mW                       169.6 mW
+Power (workload, TT)     169.6 mW                      169.6 mW
 =======================  ============================  ============================
 
 * IR: the worst VSS drop moved from ``sram_clkbuf_12``/``13`` (two
@@ -61,10 +61,9 @@ Power (workload, TT)     74.8 mW                       169.6 mW
   14.4 mV; VDD's worst is ``sram_clkbuf_3`` at (85.32, 237.6), 13.3 mV.
   The one-buffer change took 0.113 points off the VSS drop; the check
   still fails by 0.057 points.
-* Power: sign-off 1.6d counts each ``secy_port`` with the 23.64 mW of its
-  own run (its note: "each secy_port counts with the 23.64 mW of its own
-  run"); the run of top-route-06 did not, which is most of the rise
-  (4 x 23.64 = 94.6 mW).
+* Power: both runs count each ``secy_port`` with the 23.64 mW of its own
+  run (sign-off's note on the check); the 74.8 mW that runs/signoff.csv
+  held came from an older run without them (top-route-06, section 3).
 * Slack: the partition's own ``out_ready`` miss read through its view
   (``secy_port:slack``).
 * Electrical: ``in_valid`` of ``u_port0`` now passes, and

@@ -10,89 +10,78 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 ![secy_port routed](runs/secy_port_final.png)
 
-*secy_port routed and filled (run port-route-16): the two SC-table SRAMs at
-the north edge, packet input on the west edge, cipher output on the east
-edge. The top's picture is `runs/secy_top_final.png` (run top-route-06).*
+*secy_port routed and filled (run port-route-16, whose route port-route-17
+keeps): the two SC-table SRAMs at the north edge, packet input on the west
+edge, cipher output on the east edge. The top's picture is
+`runs/secy_top_final.png` (run top-route-06).*
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The latest figures come from one `make signoff` on a clean clone of commit
-7c8d7f3 (run make-signoff-01, `runs/make-signoff-01.rst`): the partition in
-run port-route-16, the top on its views in run top-route-06, and a whole
-sign-off run of each level. The machine was shut down during the own checks
-that follow, so that run has no end.
-
-- `secy_port`: 26 checks passed, among them routing, DRC, LVS, electrical,
-  clocks (35.4 ps clock-pin slew), equivalence, gate level, bench, coverage
-  and mutants. Open: setup at SS (-9.5 ps) and VSS drop (0.450%). It failed
-  only on a stale pending row, removed since; the same database gave
-  SIGNOFF OPEN with 26 passed at f9eb632 (`--record`), and so did the
-  rebuild at 6086c4d below.
-- `secy_top`: 23 checks passed, DRC, clocks (43.25 ps), LVS and gate level
-  among them. Open: setup (-26.8 ps at `p3_out_ready`), levels. Failed:
-  IR drop (2.170% on VSS against 2.0%), electrical (5 partition input pins
-  over 80 ps), record (figures of an older run), and the clock and DRC
-  rows, which had become stale and are removed since.
-- Own checks: `check-targets` passed; `flat-sta` was cut off (its logs read
-  -24.1 ps setup at SS); `check-ir`, `scan-shift`, `xsim` and `handoff` did
-  not run on these builds.
-
-A second `make signoff SIGNOFF_FLAGS=--record` runs on a clean clone of
-6086c4d (run make-signoff-02) on a machine whose detailed routing is about
-2.3 times slower. Its partition took 4 h 5 min to GDS (1 h 54 min before)
-and gave every figure of port-route-16 again, since no partition input
-changed. Its whole partition sign-off run ended **SIGNOFF OPEN** at 6086c4d
-with 26 checks passed and `slack` and `ir` open. The top (run top-route-07,
-with one clock buffer per register file) read -29.4 ps setup and +10.0 ps
-hold at global route; its detailed route and everything after it had not
-ended when this status was written (`runs/make-signoff-02.rst`). On this machine `make signoff` does
-not fit in 6 hours.
+- `secy_port`, run port-route-17 (port-route-16's route with the route ECO
+  of commit 1ae9eb0), whole sign-off run at 1ae9eb0: **SIGNOFF OPEN**, 27
+  checks passed, only `ir` open. Setup now meets at SS (+1.7 ps; -9.5 ps
+  before), hold +7.4 ps at FF, port skew 33.9 ps, clock-pin slew 35.4 ps.
+  The ECO clocks 37 capture leaves one threshold flavour slower (useful
+  skew for `out_ready` into the output register) and gives 45 capture
+  flip-flops a faster flavour; no wire changes (`runs/port-route-17.rst`).
+  Open: VSS drop 0.450% against 0.4%.
+- `secy_top`, run top-route-07 on port-route-16's views (not yet on
+  port-route-17's), whole sign-off run inside `make signoff` at 6086c4d:
+  **SIGNOFF FAIL**, 25 checks passed, DRC, LVS, clocks and gate level
+  among them. Failed: IR drop (2.057% on VSS against 2.0%). Open: setup
+  (-23.0 ps at `p3_out_ready`, the partition's old miss through its view),
+  electrical (3 partition input pins over the views' 80 ps), levels
+  (`runs/top-route-07.rst`).
+- Own checks on the 6086c4d databases (run make-signoff-02,
+  `runs/make-signoff-02.rst`): `check-targets`, `scan-shift` and `xsim`
+  pass; `flat-sta` fails (setup -25.3 ps, hold -1.2 ps at SS, boundary
+  arrival 47.9 to 50.9 ps against 45.5 ps); `check-ir` fails (3.134% on
+  VSS over both levels against 3%); `handoff` wrote the partition's views
+  but stopped at the top's GDS, whose via cells hold their shapes twice.
+- That `make signoff` ran at 6086c4d on a clean clone with an empty build
+  folder, in two sessions (the top's detailed route was cut off and resumed
+  from it). Counted from its steps it takes about 8 h on this machine,
+  against the 6 h target.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-16 sign-off, bench | 7c8d7f3 |
-| first beat in to first beat out | at most 18 cycles | 18 cycles | same | 7c8d7f3 |
-| bench, mutants, coverage | all pass; 85% and 70% caught; 90% line and branch | pass at both levels; partition coverage 100% and 99.6% | sign-off runs | 7c8d7f3 |
-| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | sign-off runs | 7c8d7f3 |
-| partition utilization | 54% at sign-off | 54.91% | port-route-16 sign-off, `check-targets` | 7c8d7f3 |
-| partition setup, SS | no violation | -9.5 ps, 93 endpoints, `out_ready` to the output register lanes | port-route-16 sign-off | 7c8d7f3 |
-| partition hold, FF | no violation | +7.3 ps | same | 7c8d7f3 |
-| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | 35.4 ps; 33.6 ps | same | 7c8d7f3 |
-| partition electrical, routing, DRC, LVS | no violation | met | same | 7c8d7f3 |
-| static IR drop | 0.4% partition, 2.0% top, 3% both | partition 0.289% VDD, 0.450% VSS; top 1.822% VDD, 2.170% VSS; both 2.484% and 2.696% (top-route-05 with port-route-15) | sign-off runs; `check-ir` | 7c8d7f3; 2c91215 |
-| top setup and hold | no violation | setup -26.8 ps at `p3_out_ready` (SS); hold +7.0 ps (FF) | top-route-06 sign-off | 7c8d7f3 |
-| top clocks | clock-pin slew 60 ps at TT | 43.25 ps | same | 7c8d7f3 |
-| top electrical | Liberty limits | 5 partition input pins over 80 ps at SS, worst 192.8 ps | same | 7c8d7f3 |
-| top routing, DRC, LVS | no violation | met | same | 7c8d7f3 |
-| flat timing | no violation, no driver without parasitics | setup -24.1 ps at SS in func, from the logs of a cut-off run | `make flat-sta` in make-signoff-01 | 7c8d7f3 |
-| detailed routing time | about an hour | partition 1 h 24 min on 12 threads; top 27 min on 10 | port-route-16, top-route-06 | 7c8d7f3 |
-| `make signoff` time | within 6 hours | 3 h 35 min to the top's sign-off verdict, own checks cut off | make-signoff-01 | 7c8d7f3 |
-| SLVT share | at most 32% | 15.15% partition, 17.25% top (top-route-05) | `check-targets` | 7c8d7f3, 932680f |
+| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-17 sign-off, bench | 1ae9eb0 |
+| first beat in to first beat out | at most 18 cycles | 18 cycles | same | 1ae9eb0 |
+| bench, mutants, coverage | all pass; 85% and 70% caught; 90% line and branch | pass at both levels | port-route-17, top-route-07 sign-off | 1ae9eb0, 6086c4d |
+| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | same | 1ae9eb0, 6086c4d |
+| partition utilization | 54% at sign-off | 54.91% | port-route-17 sign-off | 1ae9eb0 |
+| partition setup, SS | no violation | +1.7 ps | same | 1ae9eb0 |
+| partition hold, FF | no violation | +7.4 ps | same | 1ae9eb0 |
+| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | 35.4 ps; 33.9 ps | same | 1ae9eb0 |
+| partition electrical, routing, DRC, LVS | no violation | met | same | 1ae9eb0 |
+| static IR drop | 0.4% partition, 2.0% top, 3% both at 1.25 times the power | partition 0.287% VDD, 0.450% VSS; top 1.897% VDD, 2.057% VSS; both 2.732% VDD, 3.134% VSS | port-route-17, top-route-07 sign-off; `check-ir` of make-signoff-02 | 1ae9eb0, 6086c4d |
+| top setup and hold | no violation | setup -23.0 ps at `p3_out_ready` (SS); hold +8.2 ps (FF) | top-route-07 sign-off | 6086c4d |
+| top clocks | clock-pin slew 60 ps at TT | met | same | 6086c4d |
+| top electrical | Liberty limits | 3 partition input pins over 80 ps at SS, worst 139.3 ps | same | 6086c4d |
+| top routing, DRC, LVS | no violation | met | same | 6086c4d |
+| flat timing | no violation, no driver without parasitics | setup -25.3 ps, hold -1.2 ps at SS; every driver annotated | `make flat-sta`, make-signoff-02 | 6086c4d |
+| detailed routing time | about an hour | partition 3 h 16 min on 12 threads, top 1 h 7 min on 10 (this machine; 1 h 24 min and 27 min on the earlier one) | make-signoff-02 | 6086c4d |
+| `make signoff` time | within 6 hours | about 8 h on this machine, counted from its steps | make-signoff-02 | 6086c4d |
+| SLVT share | at most 32% | 15.25% partition (ECO figure), 17.72% top | port-route-17 ECO; `check-targets` | 1ae9eb0, 6086c4d |
 
 What is open, each with its figure and cause in `signoff/pending`, the run
 records and the integration notes (section 9):
 
-- Partition setup, -9.5 ps: `out_ready` through the lanes' hold-enable
-  NAND2x1, which drives 9 lanes. In the repair after global routing each
-  resizing on the path made it worse (-5.7 and -6.3 ps against -5.086 ps)
-  and was undone (global route of the 6086c4d run), likely because a larger
-  gate loads the `out_ready` tree's fan-out-25 buffer more; the route ECO
-  changes no footprint. Three earlier attempts are listed in the pending row.
-- Partition VSS drop, 0.450%: an SRAM clock buffer beside the leaf buffer
-  whose input net it shares, where the strap pair beside the SRAM's pins
-  has no vias to the rails. Moved 4.5 um west of the pin, beside the next
-  pair, the flow's grid analysis read 1.50 mV against 2.22 mV at the worst
-  of the two points, but the global route then read setup -6.55 ps and a
-  hold miss of -3.53 ps at a beat FIFO read-select copy (run port-cts-02),
-  so the move (`SRAM_CLOCK_BUFFER_WEST`) is not in the configuration yet.
-- Top: setup at `p3_out_ready` (the partition's miss through its view), IR
-  drop at a register file's two clock buffers beside their leaf (one buffer
-  per register file at its pins since b9a5d47, built only to global route in top-route-07), and 5
-  partition input pins over the views' 80 ps limit.
-- Flat timing; the own checks on the final databases; `make signoff` within
-  6 hours on the slower machine; release 1.0.
+- Partition VSS drop, 0.450%: the SA-table SRAM's clock buffer beside the
+  leaf buffer whose input net it shares, where the strap pair beside the
+  SRAM's pins has no vias to the rails. The fix moves the buffer 4.5 um
+  west (`SRAM_CLOCK_BUFFER_WEST`), which needs a new route; its first try
+  (run port-cts-02) cost setup and hold at global route, which the ECO's
+  new rounds may now absorb. A build from the clock tree with it has been
+  started, not finished.
+- Top: built on port-route-16's views; not yet rebuilt on port-route-17's,
+  whose setup now meets. IR drop 2.057% at a register file's clock
+  buffer; 3 partition input pins over 80 ps; the GDS merge doubles the via
+  cells that both levels name alike.
+- Flat timing, `check-ir` over both levels, the hand-off of the top's
+  GDS; `make signoff` within 6 hours on this machine; release 1.0.
 
 Earlier status sections are kept in `runs/history.rst`.
 
