@@ -87,3 +87,22 @@ the partition and 17.72% in the top, all margins and channels.
 
 The remaining own checks (check-ir, scan-shift, xsim, handoff) of the
 resumed run are in make-signoff-02, section 3.
+
+5. GDS merge of the via cells
+=============================
+
+The hand-off's GDS check stopped on this run's top GDS: the partition's via
+cells (``VIA_VIA12`` and 15 others) carry the names of the top's own, and
+the merge joined them, so each held its shapes twice. From the commit after
+06e00a2, ``scripts/partition_gds.py`` gives the partition's via cells the
+prefix ``secy_port_`` (the SRAM macro keeps its name, which the merge looks
+up), ``scripts/handoff.py`` compares them under their own names, and a new
+partition GDS copy removes the top's merged GDS so that the flow merges it
+again.
+
+On this run's clone, with those three files copied in, the copy renamed 16
+via cells, ``make top-final`` merged the top's GDS again (19 s, no orphan
+cell), and ``handoff.py gds`` passed on it (4 copies, 602,991 shapes in
+3,064 cell layers as in the partition's own GDS), while it still stops on
+the GDS merged before. ``signoff run signoff/secy_top.toml --only lvs`` on
+the new GDS passed (7 of 7 items, 434 s). The DRC check was not run on it.

@@ -81,7 +81,17 @@ def gds(arguments):
         reference = kdb.Layout()
         reference.read(readable(arguments.partition))
         expected = shape_counts(reference, reference.cell(PARTITION))
-        merged = shape_counts(layout, partition)
+        # scripts/partition_gds.py gives the partition's via cells the
+        # prefix "secy_port_" for the merge; they are compared under their
+        # own names
+        merged = {}
+        for (name, layer, datatype), count in shape_counts(layout, partition).items():
+            if name.startswith(PARTITION + "_"):
+                name = name[len(PARTITION) + 1:]
+            key = (name, layer, datatype)
+            if key in merged:
+                stop(f"{arguments.input}: cell {name} stands under {PARTITION} both with and without the prefix {PARTITION}_")
+            merged[key] = count
         if merged != expected:
             differing = sorted(key for key in set(merged) | set(expected)
                                if merged.get(key) != expected.get(key))

@@ -103,9 +103,12 @@ top-route: top-views
 	    DETAILED_ROUTE_ARGS="-droute_end_iter 30 -verbose 1 -drc_report_iter_step 1"
 
 # The top's GDS merge reads the partition's GDS with its standard cells
-# emptied, since the platform's GDS gives them (scripts/partition_gds.py).
+# emptied, since the platform's GDS gives them, and its via cells renamed
+# (scripts/partition_gds.py). A new copy removes the top's merged GDS, which
+# the flow does not rebuild from a changed input of its own.
 $(TOP_VIEWS)/secy_port.gds: $(TOP_VIEWS)/source.sha256 scripts/partition_gds.py
 	$(PYTHON) scripts/partition_gds.py $(PORT_RESULT)/6_final.gds $@
+	rm -f $(TOP_RESULT)/6_1_merged.gds $(TOP_RESULT)/6_final.gds
 
 top-final: top-views
 	$(MAKE) $(TOP_VIEWS)/secy_port.gds

@@ -78,8 +78,10 @@ records and the integration notes (section 9):
   started, not finished.
 - Top: built on port-route-16's views; not yet rebuilt on port-route-17's,
   whose setup now meets. IR drop 2.057% at a register file's clock
-  buffer; 3 partition input pins over 80 ps; the GDS merge doubles the via
-  cells that both levels name alike.
+  buffer; 3 partition input pins over 80 ps. The GDS merge doubled the via
+  cells that both levels name alike; the partition's are renamed since, which
+  the hand-off's GDS check and LVS passed on top-route-07's merged again
+  (DRC not run on it).
 - Flat timing, `check-ir` over both levels, the hand-off of the top's
   GDS; `make signoff` within 6 hours on this machine; release 1.0.
 
