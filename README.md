@@ -76,8 +76,12 @@ records and the integration notes (section 9):
   (run port-cts-02) cost setup and hold at global route, which the ECO's
   new rounds may now absorb. A build from the clock tree with it has been
   started, not finished.
-- Top: built on port-route-16's views; not yet rebuilt on port-route-17's,
-  whose setup now meets. IR drop 2.057% at a register file's clock
+- Top: built on port-route-16's views. A build on port-route-17's views,
+  started in this session and not finished, still read -21.6 ps at
+  `u_port3/out_ready` after the repair at global route (TNS -88.9 ps), so
+  the partition's fix does not close the top's `out_ready` by itself; flat
+  timing puts the partitions' registers 14.7 to 27.8 ps before the top's
+  boundary registers at SS, which that path pays (not traced further). IR drop 2.057% at a register file's clock
   buffer; 3 partition input pins over 80 ps. The GDS merge doubled the via
   cells that both levels name alike; the partition's are renamed since, which
   the hand-off's GDS check and LVS passed on top-route-07's merged again
@@ -103,8 +107,9 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit b0c85b6
-in 22.8 minutes, beside the partition's sign-off and the top's flow.
+self-test. From a clean clone with an empty HOME it passed at commit 948b948
+in 30.9 minutes, beside a partition route and a top flow; later commits
+change comments, `signoff/pending` and documents only.
 
 ## Make targets
 
