@@ -547,9 +547,9 @@ Partition IR drop            0.450% on VSS (share 0.4%) at an SRAM clock buffer 
 Partition setup margin       +1.7 ps at SS, ``out_ready`` into the output register lanes;    same
                              met through useful skew of the lanes' clock leaves (section
                              6 budgets unchanged)
-Top setup                    -23.0 ps at SS at ``p3_out_ready`` (4 endpoints), the           top-route-07, whole
-                             partition's ``out_ready`` miss of port-route-16 read through    sign-off run inside
-                             its timing view; the top is not yet built on port-route-17      ``make signoff`` at
+Top setup                    -23.0 ps at SS at ``p3_out_ready`` (4 endpoints) on             top-route-07, whole
+                             port-route-16's views; on port-route-17's views the global      sign-off run inside
+                             route still read -21.6 ps (build not finished)                  ``make signoff`` at
                                                                                              6086c4d
 Top IR drop                  2.057% on VSS (share 2.0%) at a register file's clock buffer    same
                              at its pins

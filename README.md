@@ -31,7 +31,7 @@ The design is **not signed off**, and release 1.0 has not been made.
   port-route-17's), whole sign-off run inside `make signoff` at 6086c4d:
   **SIGNOFF FAIL**, 25 checks passed, DRC, LVS, clocks and gate level
   among them. Failed: IR drop (2.057% on VSS against 2.0%). Open: setup
-  (-23.0 ps at `p3_out_ready`, the partition's old miss through its view),
+  (-23.0 ps at `p3_out_ready`),
   electrical (3 partition input pins over the views' 80 ps), levels
   (`runs/top-route-07.rst`).
 - Own checks on the 6086c4d databases (run make-signoff-02,
