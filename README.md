@@ -80,10 +80,13 @@ records and the integration notes (section 9):
   started in this session and not finished, still read -21.6 ps at
   `u_port3/out_ready` after the repair at global route (TNS -88.9 ps), so
   the partition's fix does not close the top's `out_ready` by itself. Its
-  path shows why: the top's budgets count from its own reference register
-  (661.4 ps at SS), and the partition's reference register comes about 44 ps
-  before it (308.0 ps to `u_port3/clk` plus about 309 ps inside), so the
-  top's clock balance of the partition pins is the next fix. IR drop 2.057% at a register file's clock
+  path shows why: the budget counts from the top's reference register at
+  its late arrival (661.4 ps at SS) and the partition captures at its early
+  arrival (308.0 ps to `u_port3/clk` plus about 306 ps inside), so the 5%
+  early and late clock derate on about 620 ps of insertion on each side,
+  with no reconvergence credit, takes the 40 ps of top wire. The next fix is
+  less insertion or a balance that allows for the derate.
+- Top IR drop 2.057% at a register file's clock
   buffer; 3 partition input pins over 80 ps. The GDS merge doubled the via
   cells that both levels name alike; the partition's are renamed since, which
   the hand-off's GDS check and LVS passed on top-route-07's merged again
