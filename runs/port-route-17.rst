@@ -100,20 +100,19 @@ crossings, clocks, SDC and exceptions.
 4. Flat timing with top-route-07
 ================================
 
-``scripts/flat_sta.tcl`` in func mode, by hand with the same inputs that
-``make flat-sta`` gives it, on this run's sign-off netlist and parasitics
-and those of top-route-07 (whose top was built on port-route-16's views;
-the partition's pins are the same):
+``scripts/flat_sta.tcl`` in every mode at SS and FF, by hand with the same
+inputs that ``make flat-sta`` gives it, on this run's sign-off netlist and
+parasitics and those of top-route-07 (whose top was built on
+port-route-16's views; the partition's pins are the same):
 
-* SS: setup -16.1 ps (TNS -3.33 ns, -14.33 ns with port-route-16), now
-  led by band inputs into ``u_port3`` (``u_port_cfg/rule_write_data[7]``
-  -16.1 ps, ``u_pn_client/response_exhausted`` -15.0 ps) and then the
-  output register lanes (-11.1 ps against -25.3 ps); hold +2.0 ps (-1.2 ps
-  before); boundary arrival 47.7 to 50.6 ps after the mean, against 45.5 ps.
-* FF: setup +89.1 ps, hold +1.8 ps, every boundary check met.
-
-The other modes were not run by hand; capture and mbist time the same
-paths as func at SS (in make-signoff-02 all three read the same figures).
+* func, capture and mbist at SS: fail. Setup -16.1 ps (TNS -3.33 ns,
+  against -25.3 ps and -14.33 ns with port-route-16), now led by band
+  inputs into ``u_port3`` (``u_port_cfg/rule_write_data[7]`` -16.1 ps,
+  ``u_pn_client/response_exhausted`` -15.0 ps) and then the output register
+  lanes (-11.1 ps); hold +2.0 ps (-1.2 ps before); boundary arrival 47.7 to
+  50.6 ps after the mean, against 45.5 ps.
+* shift at SS: pass (hold +2.0 ps). Every mode at FF: pass (setup +89.1 ps,
+  hold +1.8 ps).
 
 5. Open
 =======
