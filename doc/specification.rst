@@ -642,20 +642,40 @@ it. The other 1,825 port registers lay within 35.3 ps of their mean at SS
 in the sign-off of run port-route-15, and the port registers within 33.6 ps
 in that of run port-route-16.
 
-At the top, the tree builder puts the four partition pins on a macro tree
-of their own. Each pin then gets a buffer beside it, which clocks nothing
-else. The macro tree is moved from the clock port to the end of the tree
-builder's delay buffers, beside the register tree's root, so that both
-branches share that trunk, and only the delay buffers needed to keep every
-trunk wire within 30 um stay. Longer hops towards the pin buffers get
-repeaters, except over a macro; the outer partitions' feeds cross the inner
-partitions on M7 without one. The balance is then read on a global route
-with the routing stage's settings, at SS and FF, each corner with its own
-partition view's internal latency. A pin ahead of the latest by more than
-half a buffer's delay at both corners is delayed to it, and delay buffers
-ahead of the register tree, or on the partition trunk, are set so that the
-largest difference between a partition's registers and the mean of the
-top's registers at either corner is smallest (``flow/common/partition_clocks.tcl``).
+At the top, the tree builder puts the four partition pins on a macro tree of
+their own. Each pin then gets a buffer beside it, which clocks nothing else.
+The macro tree is moved from the clock port to the end of the tree builder's
+delay buffers, beside the register tree's root, so that both branches share
+that trunk, and only the delay buffers needed to keep every trunk wire
+within 30 um stay. Longer hops towards the pin buffers get repeaters, except
+over a macro; the outer partitions' feeds cross the inner partitions on M7
+without one. The balance is then read on a global route with the routing
+stage's settings, at SS and FF. A partition's registers count there at the
+pin's arrival plus the mean clock arrival inside the partition at that
+corner, which ``flow/secy_top/port_views.tcl`` writes beside each corner's
+timing view. That mean is the arrival from which the partition's own port
+budgets count; the top's budgets count from the mean of the top's registers,
+so the two means are what the balance aligns. Arrivals are taken midway
+between early and late, as sign-off takes the mean. A pin ahead of the
+latest by more than half a buffer's delay at both corners is delayed to it,
+and delay buffers ahead of the register tree, or on the partition trunk, are
+set so that the largest difference between a partition's registers and the
+mean of the top's registers at either corner is smallest
+(``flow/common/partition_clocks.tcl``); each such edit is legalized before
+it is timed. In the runs up to top-route-07 the balance counted the
+partition at the latest register of its timing model (the model's maximum
+clock tree path) and at late arrivals; the partitions' registers then came
+about 45 ps before the top's on average, which set the top's misses at
+``p*_out_ready`` and flat timing's misses at the band inputs.
+
+The stages after the tree move the balance: hold repair, legalization and
+the routing stage's own global route. The routing stage therefore reads the
+differences again on its global route, after its repair, and trims them
+without moving a cell or a wire (``flow/common/partition_trim.tcl``): the
+delay buffers ahead of the register tree take the SLVT or the RVT flavour of
+their footprint one at a time, and each partition's pin buffer takes the
+flavour that brings that partition nearest, while the largest difference
+shrinks.
 A wire's delay is nearly the same at both corners while a buffer's is about
 1.7 times longer at SS, so a long unbuffered wire in one branch only would
 clock the partitions early at SS and late at FF. The constraints are read again once

@@ -31,94 +31,9 @@ if {[llength $partitions]} {
 
     set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
 
-    # ========================================================================
-    # Corners and internal latency
-    # ========================================================================
-
-    # Internal clock latency of each corner's partition view
-    set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
-    set internal [dict create]
-    foreach corner $corners {
-        set key [expr {[llength $corners] > 1 ? "[string toupper $corner]_LIB_FILES" : "LIB_FILES"}]
-        set view_path [lsearch -inline $::env($key) */secy_port_*.lib]
-        if {$view_path eq ""} {
-            error "partition_clocks.tcl: no partition view in $key"
-        }
-        set view [open $view_path]
-        set text [read $view]
-        close $view
-        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> latency]} {
-            error "partition_clocks.tcl: no max_clock_tree_path in $view_path"
-        }
-        dict set internal $corner $latency
-    }
-
-    # Late rising arrival at a pin at one corner. The pin properties give
-    # only the worst over all corners, so the corner is read from each
-    # path's tag.
-    proc corner_arrival {pin corner} {
-        set vertex [lindex [$pin vertices] 0]
-        set paths [$vertex path_iterator rise max]
-        set latest ""
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> name] || $name ne $corner} {
-                continue
-            }
-            set arrival [sta::time_sta_ui [$path arrival]]
-            if {$latest eq "" || $arrival > $latest} {
-                set latest $arrival
-            }
-        }
-        $paths finish
-        if {$latest eq ""} {
-            error "partition_clocks.tcl: no clk arrival at [get_full_name $pin] at $corner"
-        }
-        return $latest
-    }
-
-    # The top's own registers, without the partitions and register files
-    set top_pins {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master ne "secy_port" && ![string match fake* $master]} {
-            lappend top_pins $pin
-        }
-    }
-
-    # Partition registers less the top's mean, {corner {partition ps}}
-    proc partition_differences {partitions corners internal top_pins} {
-        sta::worst_slack_cmd max
-        set differences [dict create]
-        foreach corner $corners {
-            set sum 0.0
-            foreach pin $top_pins {
-                set sum [expr {$sum + [corner_arrival $pin $corner]}]
-            }
-            set top_mean [expr {$sum / [llength $top_pins]}]
-            set line {}
-            foreach inst $partitions {
-                set arrival [corner_arrival [get_pins [$inst getName]/clk] $corner]
-                set difference [expr {$arrival + [dict get $internal $corner] - $top_mean}]
-                dict set differences $corner [$inst getName] $difference
-                lappend line [format %+.1f $difference]
-            }
-            puts [format "partition_clocks.tcl: %s, top registers at %.1f ps (%d), partition registers %s ps from them" \
-                $corner $top_mean [llength $top_pins] [join $line " "]]
-        }
-        return $differences
-    }
-
-    # Largest difference at any corner
-    proc worst_difference {differences} {
-        set worst 0.0
-        dict for {corner values} $differences {
-            dict for {name value} $values {
-                set worst [expr {max($worst, abs($value))}]
-            }
-        }
-        return $worst
-    }
+    # Partition and top arrivals (corner_arrival, partition_differences,
+    # worst_difference), shared with partition_trim.tcl
+    source $::env(FLOW_COMMON)/partition_arrivals.tcl
 
     # ========================================================================
     # Pin buffers
@@ -324,7 +239,14 @@ if {[llength $partitions]} {
             global_route -start_incremental
         }
     }
+    # Each edit is legalized before it is timed. insert_buffer stacks the
+    # delay buffers of one chain on one point, and timed there the chain
+    # had no wire between its buffers: in a trial on the views of this
+    # commit's partition at global route, the top's registers came out
+    # 21.5 ps later on the stage's own global route, after the legalizer
+    # had spread the chain, than the balance had read them.
     proc edit_end {routed} {
+        detailed_placement
         if {$routed} {
             global_route -end_incremental
             estimate_parasitics -global_routing
@@ -402,6 +324,7 @@ if {[llength $partitions]} {
     # a long wire again. The shift that makes the largest difference at any
     # corner smallest is taken at once from the delay of one buffer, and is
     # then corrected one step at a time while the difference shrinks.
+
     proc trunk_earlier {} {
         foreach name {partitions tap_net regs_root clock_buffer root_x root_y dbu added delayed} {
             upvar 1 $name $name

@@ -110,6 +110,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_KEEP_INPUTS       = out_ready
+# Each SRAM's clock buffer stands 4.5 um west of its clock pin, beside the
+# first M5 strap pair west of the halo, whose vias reach the rails: at the
+# halfway point it drew its current along the rails from that pair and
+# carried sign-off's worst VSS drop (0.450%, run port-route-17). The flow's
+# grid probe read 1.16 mV against 2.22 mV at it (run port-cts-02).
+export SRAM_CLOCK_BUFFER_WEST = 4.5
 export PRE_GLOBAL_ROUTE_TCL   = $(PORT_FLOW)/grt_adjust.tcl
 
 # ============================================================================

@@ -137,6 +137,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Each register file's two clock pins share one buffer, placed at the pins
 # (cts_repair.tcl).
 export SRAM_CLOCK_BUFFERS     = macro
+# The buffer stands 4.5 um west of the file's first clock pin, beside the
+# first M5 strap pair west of the halo, as in the partition. The pair 0.24 um
+# west of each file's edge lies in the rows' halo and drops no vias to the
+# rails, so a buffer at the pins drew its current along the rails from the
+# next pair and carried sign-off's worst drop (VSS 2.057% at sram_clkbuf_4,
+# VDD 1.897% at sram_clkbuf_3, run top-route-07).
+export SRAM_CLOCK_BUFFER_WEST = 4.5
 
 # partition_clocks.tcl reads the balance on a global route with the
 # routing stage's settings. The flow drops the routing layers from the
@@ -153,11 +160,17 @@ export BALANCE_GRT_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_adjust.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_restore.tcl
 
-# Repair drives every net to 80% of its slew limit. In run top-route-04 the
-# routed wires in the PN band came out up to 25 fF on x1 drivers, and sign-off
-# read 199 pins over the 320 ps limit at SS, worst 384 ps, where the global
-# route's estimate had read them within it.
-export SLEW_MARGIN = 20
+# Repair drives every net to 65% of its slew limit. In run top-route-04 the
+# routed wires in the PN band came out up to 25 fF on x1 drivers, and
+# sign-off read 199 pins over the 320 ps limit at SS, worst 384 ps, where
+# the global route's estimate had read them within it. With a margin of 20%,
+# three partition input pins still came out over the views' 80 ps on the
+# routed top (run top-route-07: u_port1/in_valid 83.1 ps and
+# u_port2/in_valid 82.1 ps behind their port buffers, where the repair had
+# aimed at 64 ps, and u_port3/scan_in[1] at 139.3 ps). At 35% the repair
+# aims at 52 ps, which leaves room for the 30% by which the port buffers'
+# routed wires came out slower than their estimate.
+export SLEW_MARGIN = 35
 
 # ============================================================================
 # Route ECO

@@ -64,6 +64,20 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
+# Mean clock arrival at the partition's registers, as sign-off's port budgets
+# count it (midway between early and late, macros left out), which the
+# top's clock tree balance reads beside the model: the model's clock tree
+# paths give only the earliest and the latest register, 234 and 345 ps at
+# SS on a global route of the partition, and a top balanced to the latest
+# clocked the partitions' registers about 45 ps before its own on average.
+# Zero before the partition's clock tree, like the model's clock tree path.
+set mean_path $views/secy_port_$view.mean
+set file [open $mean_path w]
+puts $file "# Written by flow/secy_top/port_views.tcl from [file tail $::env(PORT_ODB)]: mean clk arrival at the registers (ps)"
+puts $file [format "clk %.3f" [mean_clock_arrival clk]]
+close $file
+puts "port_views.tcl: mean clk arrival [format %.1f [mean_clock_arrival clk]] ps at $view"
+
 write_timing_model -library_name secy_port_$view $views/secy_port_$view.lib
 
 # Input transition limit

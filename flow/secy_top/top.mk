@@ -27,7 +27,9 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 # ============================================================================
 
 TOP_VIEW_FILES = $(TOP_VIEWS)/secy_port.lef $(TOP_VIEWS)/secy_port_SS.lib \
-                 $(TOP_VIEWS)/secy_port_TT.lib $(TOP_VIEWS)/secy_port_FF.lib
+                 $(TOP_VIEWS)/secy_port_TT.lib $(TOP_VIEWS)/secy_port_FF.lib \
+                 $(TOP_VIEWS)/secy_port_SS.mean $(TOP_VIEWS)/secy_port_TT.mean \
+                 $(TOP_VIEWS)/secy_port_FF.mean
 
 # The views follow the partition database by content and name, not by
 # date: a database copied or chosen by PORT_DATABASE may be older than the
@@ -45,7 +47,7 @@ $(TOP_VIEWS)/secy_port.lef: $(TOP_VIEWS)/source.sha256 flow/secy_top/port_views.
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SET_RC_TCL=$(PORT_RC) \
 	    openroad -exit -no_splash -threads $(TOP_CORES) flow/secy_top/port_views.tcl
 
-$(TOP_VIEWS)/secy_port_%.lib: $(TOP_VIEWS)/source.sha256 constraints/secy_port.sdc flow/secy_top/port_views.tcl
+$(TOP_VIEWS)/secy_port_%.lib $(TOP_VIEWS)/secy_port_%.mean: $(TOP_VIEWS)/source.sha256 constraints/secy_port.sdc flow/secy_top/port_views.tcl
 	VIEW=$* PORT_ODB=$(PORT_DATABASE) PORT_VIEWS=$(TOP_VIEWS) PORT_SDC=constraints/secy_port.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SET_RC_TCL=$(PORT_RC) \
 	    openroad -exit -no_splash -threads $(TOP_CORES) flow/secy_top/port_views.tcl
