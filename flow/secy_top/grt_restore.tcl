@@ -35,6 +35,9 @@ puts "grt_restore.tcl: none of $guides guides above $::env(MAX_ROUTING_LAYER)"
 # The detailed router reads its layer range from the database.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Drivers of the partitions' input pins over the repair's slew target
+source $::env(FLOW_COMMON)/partition_pin_drivers.tcl
+
 # The boundary balance, read again on this global route and trimmed by
 # threshold flavours
 source $::env(FLOW_COMMON)/partition_trim.tcl
