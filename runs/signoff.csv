@@ -1,19 +1,19 @@
 name,figure,value
 secy_port,bench_latency_cycles,18
 secy_port,bench_port_mpps,366.7
-secy_port,cell_area_um2,8357.97
+secy_port,cell_area_um2,8354.98
 secy_port,core_area_um2,16646.9
 secy_port,die_area_um2,17242.7
 secy_port,excepted_endpoints,2576
 secy_port,exceptions,10
-secy_port,hold_slack_ns,0.007354
+secy_port,hold_slack_ns,0.005348
 secy_port,max_delays_ns,0.90909
 secy_port,period_ns,0.90909
-secy_port,power_mw,23.6159
-secy_port,setup_slack_ns,0.001749
+secy_port,power_mw,23.615
+secy_port,setup_slack_ns,0.002201
 secy_port,synth_cells,39299
 secy_port,timed_endpoints,113330
-secy_port,wire_length_um,469940
+secy_port,wire_length_um,471238
 secy_top,bench_latency_cycles,18
 secy_top,bench_port_mpps,366.7
 secy_top,cell_area_um2,3672.08
