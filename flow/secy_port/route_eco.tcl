@@ -409,12 +409,21 @@ for {set round 0} {$round < $round_limit} {incr round} {
 # took the stage's setup from -9.4 to -0.9 ps (TNS -316.2 to -2.3 ps) with
 # hold unchanged at +5.4 ps; two were restored for hold (4.7 and 4.4 ps).
 
+# The constraints keep the words of at_mean_arrival for clk in ::outside
+# (partition) or ::at_clk (top).
 proc eco_reference_pin {} {
-    set index [lsearch -exact $::outside -reference_pin]
-    if {$index < 0} {
-        error "route_eco.tcl: the port budgets name no reference pin ($::outside)"
+    set words ""
+    foreach name {::outside ::at_clk} {
+        if {[info exists $name]} {
+            set words [set $name]
+            break
+        }
     }
-    return [get_full_name [lindex $::outside [expr {$index + 1}]]]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+        error "route_eco.tcl: the port budgets name no reference pin ($words)"
+    }
+    return [get_full_name [lindex $words [expr {$index + 1}]]]
 }
 
 # The clock pin's driver of each endpoint's register, gathered before any
