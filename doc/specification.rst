@@ -601,20 +601,22 @@ The SRAM clock pins are taken off the clock net before the tree is built.
 Afterwards each SRAM gets a buffer of its own, of the leaf buffers' type, fed
 from the net that feeds the nearest ungated leaf buffer, so that each SRAM is
 clocked with the registers around it, one buffer stage down like them,
-rather than on an early macro tree. In the partition the buffer is placed
-halfway between that leaf buffer and the pin. A register file of the top has
-two clock pins, which share its buffer, placed at the macro's pins
-(``SRAM_CLOCK_BUFFERS = macro``). Joined to the leaf itself, as before
-commit 7c8d7f3, the SRAM's clock pin slowed the leaf's edge: 60.75 ps of
-clock-pin slew at TT beside an SC-table SRAM in run port-route-15, and
-81.0 ps at the configuration bridge's registers beside the top's PN banks in
-run top-route-05. With the buffers the worst clock-pin slew at TT was
-35.4 ps in the partition (run port-route-16) and 43.25 ps at the top (run
-top-route-06). In that top run each register file clock pin still had a
-buffer of its own halfway to the leaf buffer, and the two buffers of a
-register file stood beside that leaf buffer, where the top's worst VSS drop
-lay (section 8.2). The shared buffer at the macro's pins was added after that
-run and has not been built in a recorded run. A lockup
+rather than on an early macro tree. The buffer stands 4.5 um west of the
+SRAM's clock pin (``SRAM_CLOCK_BUFFER_WEST``), beside the first M5 strap pair
+west of the halo: the pair beside the pin edge lies in the rows' halo and
+drops no vias to the rails, so a buffer nearer the pins draws its current
+along the M1 and M2 rails from the next pair. A register file of the top
+has two clock pins, which share its buffer (``SRAM_CLOCK_BUFFERS =
+macro``). Joined to the leaf itself, as before commit 7c8d7f3, the SRAM's
+clock pin slowed the leaf's edge: 60.75 ps of clock-pin slew at TT beside an
+SC-table SRAM in run port-route-15, and 81.0 ps at the configuration
+bridge's registers beside the top's PN banks in run top-route-05. With the
+buffers the worst clock-pin slew at TT was 33.4 ps in the partition (run
+port-route-18). Placed halfway to the leaf buffer (partition, up to run
+port-route-17) or at the register file's pins (top, run top-route-07), the
+buffer carried each level's worst VSS drop: 0.450% and 2.057%. Moved west,
+the partition's worst drop is 0.318% and lies elsewhere (run port-route-18;
+section 8.2). A lockup
 latch that follows a partition's scan segment stands beside the first top
 flip-flop of its run and hangs on an ordinary leaf of the top's tree, never
 on the net at a partition's ``clk`` pin.

@@ -16,16 +16,16 @@ secy_port,timed_endpoints,113330
 secy_port,wire_length_um,471238
 secy_top,bench_latency_cycles,18
 secy_top,bench_port_mpps,366.7
-secy_top,cell_area_um2,3672.08
+secy_top,cell_area_um2,3715.87
 secy_top,core_area_um2,86978.4
 secy_top,die_area_um2,87084.6
 secy_top,excepted_endpoints,3044
 secy_top,exceptions,25
-secy_top,hold_slack_ns,0.008159
+secy_top,hold_slack_ns,0.008458
 secy_top,max_delays_ns,55.9091
 secy_top,period_ns,0.90909
-secy_top,power_mw,169.569
-secy_top,setup_slack_ns,-0.02299
+secy_top,power_mw,169.473
+secy_top,setup_slack_ns,0.00752
 secy_top,synth_cells,17443
 secy_top,timed_endpoints,50080
-secy_top,wire_length_um,312429
+secy_top,wire_length_um,313789
