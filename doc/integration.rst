@@ -243,22 +243,22 @@ shared as below. The measured figures are the latest sign-off runs.
 ==============================  ======  ======================  =============================================
 Part                            Share   Measured, VDD and VSS   Run
 ==============================  ======  ======================  =============================================
-Partition grid, M1 to M6        0.4%    0.289% and 0.450%       port-route-16, whole sign-off run inside
-                                                                ``make signoff`` at 7c8d7f3
-Top grid, bumps to partitions   2.0%    1.822% and 2.170%       top-route-06, the same ``make signoff``
-Both levels                     2.4%    2.484% and 2.696% at    ``make check-ir`` on port-route-15 and
-                                        1.25 times the power,   top-route-05 (it did not run on the later
-                                        against 3%              builds)
+Partition grid, M1 to M6        0.4%    0.288% and 0.318%       port-route-18, whole sign-off run on the tree
+                                                                of commit 0b5b42b
+Top grid, bumps to partitions   2.0%    1.754% and 1.741%       top-route-08, whole sign-off run at abd3449
+Both levels                     2.4%    2.552% and 2.574% at    ``make check-ir`` on those two runs
+                                        1.25 times the power,
+                                        against 3%
 ==============================  ======  ======================  =============================================
 
-The partition's worst VSS point lies at ``sram_clkbuf_0`` and
-``clkbuf_leaf_90_clk_regs`` (48.6, 91.26 um), the SA-table SRAM's clock
-buffer and the leaf buffer whose input net it shares, side by side near the
-partition's north edge. The top's lies at ``sram_clkbuf_12`` and ``13``
-beside ``clkbuf_leaf_127_clk_regs`` (155.52, 236.79 um), the two clock
-buffers of one register file next to their leaf buffer; the top's flow now
-gives each register file one clock buffer at its pins, which no recorded
-run has built yet.
+The partition's worst points lie at ``clkload17`` (VDD, 171.5, 25.1 um) and
+``clkbuf_5_29__f_clk_regs`` (VSS, 177.0, 57.8 um); the top's at ``u_port2``'s
+supply pins (VDD, 98.3, 292.3 um) and ``clkbuf_5_18__f_clk_regs`` (VSS,
+106.9, 206.0 um). Each SRAM's own clock buffer stands 4.5 um west of its
+clock pin, beside the first M5 strap pair with vias to the rails; at the
+halfway point to its leaf buffer (partition, up to run port-route-17) or at
+the register file's pins (top, run top-route-07) it carried each level's
+worst VSS drop, 0.450% and 2.057%.
 
 Sign-off counts each SRAM at its Liberty power plus 2 mW (5.09 mW for an SC
 table, 8.05 mW for a PN bank), and the worst drops lie at the SRAMs.
@@ -309,14 +309,24 @@ The top's clock tree balances each copy as a whole. Every partition pin gets
 a buffer of its own beside it, and the partitions' branch shares the trunk of
 the top's register tree up to the register tree's root. On a global route, at
 SS and FF, delay buffers then bring the partitions' registers (pin arrival
-plus the model's internal latency at that corner) as near as they can to the
-mean arrival of the top's registers at both corners
-(``flow/common/partition_clocks.tcl``). On the global route of a top built on
-the views of run port-route-14's global route, read one corner per session,
-the copies came between +8.6 and +18.7 ps of the top's mean at SS and
-between +24.3 and +26.4 ps at FF; the earlier SS-only balance gave -5.5 to
-+5.6 ps and +31.0 to +34.5 ps. These figures rest on the partition's
-global-route views and are estimates.
+plus the mean clock arrival inside the partition at that corner) as near as
+they can to the mean arrival of the top's registers at both corners
+(``flow/common/partition_clocks.tcl``); after the routing stage's global
+route and repair, the balance is read again and trimmed by the threshold
+flavour of the delay and pin buffers (``flow/common/partition_trim.tcl``).
+The mean inside the partition is the arrival from which the partition's own
+port budgets count; the top's flow writes it beside each corner's view
+(``flow/secy_top/port_views.tcl``). On run port-route-18 it is 256.4 ps at
+SS, 194.3 ps at TT and 159.1 ps at FF, from the ``clk`` pin, while the
+view's clock tree paths span 216.2 to 319.0 ps at SS and 132.9 to 202.0 ps
+at FF. A top balanced to the upper end, as up to run top-route-07, clocks
+the partitions' registers about 45 to 65 ps before its own on average.
+
+In run top-route-08 the trim read the copies at -22.1 to -9.2 ps from the
+top's mean at SS and -2.7 to +2.8 ps at FF on the routing stage's global
+route, and brought them within 6.5 ps at both corners. Flat timing of that
+run on sign-off's parasitics puts each copy's boundary registers 6.8 to
+14.0 ps from the top's at SS.
 
 5. Resets
 =========
@@ -536,39 +546,37 @@ yet.
 ====================
 
 The open items of the latest runs are listed below with their figures. Each
-stands in ``signoff/pending``.
+stands in ``signoff/pending``. Both levels' whole sign-off runs pass
+(port-route-18 and top-route-08).
 
 ===========================  ==============================================================  =====================
 Item                         Figure                                                          Run
 ===========================  ==============================================================  =====================
-Partition IR drop            0.450% on VSS (share 0.4%) at an SRAM clock buffer beside its   port-route-17, whole
-                             leaf buffer, near the north edge                                sign-off run at
-                                                                                             1ae9eb0
-Partition setup margin       +1.7 ps at SS, ``out_ready`` into the output register lanes;    same
-                             met through useful skew of the lanes' clock leaves (section
-                             6 budgets unchanged)
-Top setup                    -23.0 ps at SS at ``p3_out_ready`` (4 endpoints) on             top-route-07, whole
-                             port-route-16's views; on port-route-17's views the global      sign-off run inside
-                             route still read -21.6 ps (build not finished)                  ``make signoff`` at
-                                                                                             6086c4d
-Top IR drop                  2.057% on VSS (share 2.0%) at a register file's clock buffer    same
-                             at its pins
-Top electrical               3 partition input pins over the views' 80 ps limit at SS,       same
-                             worst ``u_port3/scan_in[1]`` at 139.3 ps
-Both levels' IR drop         3.134% on VSS at 1.25 times the workload's power (limit 3%);    ``make check-ir`` on
-                             2.732% on VDD                                                   the same runs
-Flat timing                  setup -25.3 ps at SS into ``u_port3``'s output register lanes   ``make flat-sta`` on
-                             (TNS -14.33 ns); hold -1.2 ps at SS at ``u_port1``'s beat       the same runs
-                             FIFO read-select copies; boundary arrival 47.9 to 50.9 ps
-                             after the mean clk arrival (at most 45.5 ps); met at FF
+Flat timing                  setup -12.4 ps at SS (TNS -2.37 ns) at ``u_port3``'s            ``make flat-sta`` on
+                             ``u_pn_client/response_exhausted`` and ``u_port2``'s output     port-route-18 and
+                             lanes (-10.0 ps, ``out_ready``); hold -3.7 ps at SS and -3.8    top-route-08
+                             ps at FF at ``u_port0``'s beat FIFO read-select copies;
+                             boundary arrival 53.4 to 60.6 ps after the flat mean at
+                             those copies (at most 45.5 ps); setup at FF met
+Partition setup margin       +2.2 ps at SS, ``out_ready`` into the output register lanes,    port-route-18
+                             met through useful skew of the lanes' clock leaves
 ===========================  ==============================================================  =====================
 
+The top's sign-off reads each partition through its timing view, which
+carries no derate: ``write_timing_model`` writes the same model with and
+without ``set_timing_derate`` (tried on a small block). The top therefore
+reads the partition's inner clock and data paths about 5% optimistic, about
+10 ps on ``out_ready``, and passes where flat timing misses. An integrator
+who times the block through its views should allow for that, or time it
+flat.
+
 The beat FIFO's read-select copies in each partition are clocked late on
-purpose, about 50 ps after the mean clk arrival at SS in flat timing, so
-that ``out_ready`` reaches them; the partition's timing views carry that
-arrival. In port-route-17 the output register's lanes and empty-flag copies
-are clocked about 9 ps later than the tree built them, by a slower
-threshold flavour of their leaf buffers, and 45 of them are SLVT flip-flops.
+purpose, about 50 to 60 ps after the mean clk arrival at SS in flat timing,
+so that ``out_ready`` reaches them; the output register's lanes and
+empty-flag copies are clocked early, and 35 of their leaf buffers take a
+slower threshold flavour in the route ECO (run port-route-18), 18 of their
+flip-flops a faster one. ``out_ready`` reaches both, and its window between
+the two is what flat timing misses.
 
 The SRAM Liberty views have one typical corner only, so every timing figure
 through an SRAM pin is an estimate. The IDCODE carries no manufacturer or

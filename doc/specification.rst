@@ -277,7 +277,10 @@ view the same miss sets the top's setup WNS (-26.8 ps at ``p3_out_ready``, run
 top-route-06). Run port-route-17 meets it on the same route by useful skew:
 the route ECO clocks the lanes' leaf buffers one threshold flavour slower
 (about 9 ps at SS) and gives the capture flip-flops still short of the target
-a faster flavour, so that sign-off read +1.7 ps (section 9.3). Clock gates in this
+a faster flavour, so that sign-off read +1.7 ps (section 9.3), and +2.2 ps in
+run port-route-18. The top of run top-route-08 meets it at the top's ports
+(+7.5 ps), while flat timing of both levels still misses it by 10.0 ps
+(Integration notes, section 9). Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 
@@ -1108,21 +1111,25 @@ Total at workload power             2.4%          16.8 mV
 ==================================  ============  ==================
 
 The latest sign-off runs read the drops below at the workload's power. Both
-levels miss their share on VSS, each at an SRAM clock buffer (section 5.1):
-in the partition beside a leaf buffer of the register tree, at the top at a
-register file's own buffer at its pins.
+levels meet their share. Until each SRAM's clock buffer was moved 4.5 um
+west of its pin (section 5.1), both missed it on VSS at that buffer: 0.450%
+in the partition (run port-route-17) and 2.057% at the top (run
+top-route-07).
 
 ==========  ======  ======  =============
 Level       VDD     VSS     Run
 ==========  ======  ======  =============
-Partition   0.287%  0.450%  port-route-17
-Top         1.897%  2.057%  top-route-07
+Partition   0.288%  0.318%  port-route-18
+Top         1.754%  1.741%  top-route-08
 ==========  ======  ======  =============
 
-The IR split script (``make check-ir``) on port-route-16 and top-route-07
-read 2.732% on VDD and 3.134% on VSS for both levels together at 1.25 times
-the workload's power, so VSS misses its 3%. On runs port-route-15 and
-top-route-05 it read 2.484% and 2.696%.
+The IR split script (``make check-ir``) on port-route-18 and top-route-08
+read 2.552% on VDD and 2.574% on VSS for both levels together at 1.25 times
+the workload's power, within 3%. On port-route-16 and top-route-07 it read
+2.732% and 3.134%. Every SRAM counts at its Liberty power plus the
+specification's 2 mW (section 8.1), so these figures are conservative; a
+run at exactly 2 mW for each SRAM has not been made, since both levels meet
+their share as counted.
 
 8.3 M8 and M9 straps
 --------------------
@@ -1181,8 +1188,9 @@ grid therefore halves the strap pitch to 5.4 um for each rail, which gives
 pairs over the banks. A PDNSim study on the placed top read 1.77% with this
 grid. The sign-off IR check on the routed top is the judge of the figure. It
 read 1.70% on VDD and 1.69% on VSS in run top-route-05, 1.822% and
-2.170% in run top-route-06, and 1.897% and 2.057% in run top-route-07, with
-one clock buffer for each register file (section 8.2).
+2.170% in run top-route-06, 1.897% and 2.057% in run top-route-07, with
+one clock buffer for each register file at its pins, and 1.754% and 1.741%
+in run top-route-08, with that buffer 4.5 um west of the pins (section 8.2).
 
 9. Timing Budgets
 =================

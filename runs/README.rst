@@ -55,6 +55,10 @@ port-cts-02    secy_port  global (18)   -6.55        -0.065    -3.5       0     
 top-route-07   secy_top   global (25)   -29.4        -0.096    +10.0      0         n/a     die 87,085
 top-route-07   secy_top   final (26)    -23.0        -0.064    +8.2       0         0       die 87,085
 port-route-17  secy_port  final (27)    +1.7         0         +7.4       0         0       9,141 cells+macros, 54.91%
+port-route-18  secy_port  global (18)   -6.55        -0.065    -3.5       0         n/a     core 16,647
+port-route-18  secy_port  final (28)    +2.2         0         +5.3       0         0       9,077 cells+macros, 54.89%
+top-route-08   secy_top   global (29)   +0.8         0         +4.0       0         n/a     die 87,085
+top-route-08   secy_top   final (30)    +7.5         0         +8.5       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -126,4 +130,11 @@ sign-off run (setup at SS, hold at FF, worst over the four modes); the kit's
 deck found no marker. (27) The whole sign-off run at commit 1ae9eb0 on
 port-route-16's routed database with the route ECO's leaf and flip-flop
 rounds (setup at SS, hold at FF, worst over the four modes); the detailed
-route is port-route-16's.
+route is port-route-16's. (28) The whole
+sign-off run on the finished database of commit 49b22eb's partition, with
+its route ECO, at the tree of commit 0b5b42b (setup at SS, hold at FF, worst
+over the four modes): SIGNOFF PASS. (29) The routing stage's global route
+after its repair, the partition pin drivers' sizing and the balance trim,
+read again in one session (setup at SS, hold at FF). (30) The whole sign-off
+run at commit abd3449 (setup at SS, hold at FF, worst over the four modes):
+SIGNOFF PASS.

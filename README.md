@@ -10,89 +10,69 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 ![secy_port routed](runs/secy_port_final.png)
 
-*secy_port routed and filled (run port-route-16, whose route port-route-17
-keeps): the two SC-table SRAMs at the north edge, packet input on the west
-edge, cipher output on the east edge. The top's picture is
-`runs/secy_top_final.png` (run top-route-06).*
+*secy_port routed and filled (run port-route-18): the two SC-table SRAMs at
+the north edge, packet input on the west edge, cipher output on the east
+edge. The top's picture is `runs/secy_top_final.png` (run top-route-08).*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
+Both levels pass their whole sign-off runs: **SIGNOFF PASS** at `secy_port`
+(run port-route-18, 28 checks) and at `secy_top` (run top-route-08, built on
+port-route-18's views, 29 checks). One own check fails, flat timing of both
+levels together, so the design is not yet handed off and release 1.0 has not
+been made. The runs were built by hand stage by stage from an empty build
+folder (commits 49b22eb to abd3449), not by one `make signoff`.
 
-- `secy_port`, run port-route-17 (port-route-16's route with the route ECO
-  of commit 1ae9eb0), whole sign-off run at 1ae9eb0: **SIGNOFF OPEN**, 27
-  checks passed, only `ir` open. Setup now meets at SS (+1.7 ps; -9.5 ps
-  before), hold +7.4 ps at FF, port skew 33.9 ps, clock-pin slew 35.4 ps.
-  The ECO clocks 37 capture leaves one threshold flavour slower (useful
-  skew for `out_ready` into the output register) and gives 45 capture
-  flip-flops a faster flavour; no wire changes (`runs/port-route-17.rst`).
-  Open: VSS drop 0.450% against 0.4%.
-- `secy_top`, run top-route-07 on port-route-16's views (not yet on
-  port-route-17's), whole sign-off run inside `make signoff` at 6086c4d:
-  **SIGNOFF FAIL**, 25 checks passed, DRC, LVS, clocks and gate level
-  among them. Failed: IR drop (2.057% on VSS against 2.0%). Open: setup
-  (-23.0 ps at `p3_out_ready`),
-  electrical (3 partition input pins over the views' 80 ps), levels
-  (`runs/top-route-07.rst`).
-- Own checks on the 6086c4d databases (run make-signoff-02,
-  `runs/make-signoff-02.rst`): `check-targets`, `scan-shift` and `xsim`
-  pass; `flat-sta` fails (setup -25.3 ps, hold -1.2 ps at SS, boundary
-  arrival 47.9 to 50.9 ps against 45.5 ps); `check-ir` fails (3.134% on
-  VSS over both levels against 3%); `handoff` wrote the partition's views
-  but stopped at the top's GDS, whose via cells hold their shapes twice.
-- That `make signoff` ran at 6086c4d on a clean clone with an empty build
-  folder, in two sessions (the top's detailed route was cut off and resumed
-  from it). Counted from its steps it takes about 8 h on this machine,
-  against the 6 h target.
+- `secy_port` (`runs/port-route-18.rst`): each SRAM's clock buffer now stands
+  4.5 um west of its pin, beside a strap pair with vias to the rails; the
+  worst VSS drop fell from 0.450% to 0.318%. Setup +2.2 ps at SS, hold
+  +5.3 ps at FF, port skew 32.4 ps, clock-pin slew 33.4 ps.
+- `secy_top` (`runs/top-route-08.rst`): the top's tree now aligns the
+  partitions' mean clock arrival, written beside each timing view, with the
+  mean of the top's registers, instead of the partitions' latest register,
+  and a trim after global routing corrects the balance by threshold flavour.
+  Setup +7.5 ps at SS (-23.0 ps in top-route-07), hold +8.5 ps, IR 1.754% /
+  1.741%, electrical, DRC, LVS and gate level pass.
+- Own checks on these runs: `check-targets`, `check-ir` (both levels 2.552%
+  / 2.574% at 1.25 times the power), `scan-shift` and `xsim` pass.
+  `flat-sta` fails: setup -12.4 ps at SS, hold -3.8 ps at FF, boundary
+  arrival 60.6 ps against 45.5 ps. `handoff`: see below.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-17 sign-off, bench | 1ae9eb0 |
-| first beat in to first beat out | at most 18 cycles | 18 cycles | same | 1ae9eb0 |
-| bench, mutants, coverage | all pass; 85% and 70% caught; 90% line and branch | pass at both levels | port-route-17, top-route-07 sign-off | 1ae9eb0, 6086c4d |
-| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | same | 1ae9eb0, 6086c4d |
-| partition utilization | 54% at sign-off | 54.91% | port-route-17 sign-off | 1ae9eb0 |
-| partition setup, SS | no violation | +1.7 ps | same | 1ae9eb0 |
-| partition hold, FF | no violation | +7.4 ps | same | 1ae9eb0 |
-| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | 35.4 ps; 33.9 ps | same | 1ae9eb0 |
-| partition electrical, routing, DRC, LVS | no violation | met | same | 1ae9eb0 |
-| static IR drop | 0.4% partition, 2.0% top, 3% both at 1.25 times the power | partition 0.287% VDD, 0.450% VSS; top 1.897% VDD, 2.057% VSS; both 2.732% VDD, 3.134% VSS | port-route-17, top-route-07 sign-off; `check-ir` of make-signoff-02 | 1ae9eb0, 6086c4d |
-| top setup and hold | no violation | setup -23.0 ps at `p3_out_ready` (SS); hold +8.2 ps (FF) | top-route-07 sign-off | 6086c4d |
-| top clocks | clock-pin slew 60 ps at TT | met | same | 6086c4d |
-| top electrical | Liberty limits | 3 partition input pins over 80 ps at SS, worst 139.3 ps | same | 6086c4d |
-| top routing, DRC, LVS | no violation | met | same | 6086c4d |
-| flat timing | no violation, no driver without parasitics | setup -25.3 ps, hold -1.2 ps at SS; every driver annotated | `make flat-sta`, make-signoff-02 | 6086c4d |
-| detailed routing time | about an hour | partition 3 h 16 min on 12 threads, top 1 h 7 min on 10 (this machine; 1 h 24 min and 27 min on the earlier one) | make-signoff-02 | 6086c4d |
-| `make signoff` time | within 6 hours | about 8 h on this machine, counted from its steps | make-signoff-02 | 6086c4d |
-| SLVT share | at most 32% | 15.25% partition (ECO figure), 17.72% top | port-route-17 ECO; `check-targets` | 1ae9eb0, 6086c4d |
+| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-18 sign-off, bench | 0b5b42b |
+| first beat in to first beat out | at most 18 cycles | 18 cycles | same | 0b5b42b |
+| bench, mutants, coverage | all pass; 85% and 70% caught; 90% line and branch | pass at both levels | port-route-18, top-route-08 sign-off | 0b5b42b, abd3449 |
+| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | same | 0b5b42b, abd3449 |
+| partition utilization | 54% at sign-off | 54.89% | port-route-18 sign-off | 0b5b42b |
+| partition setup, SS | no violation | +2.2 ps | same | 0b5b42b |
+| partition hold, FF | no violation | +5.3 ps | same | 0b5b42b |
+| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | 33.4 ps; 32.4 ps | same | 0b5b42b |
+| partition electrical, routing, DRC, LVS | no violation | met | same | 0b5b42b |
+| static IR drop | 0.4% partition, 2.0% top, 3% both at 1.25 times the power | partition 0.288% VDD, 0.318% VSS; top 1.754% VDD, 1.741% VSS; both 2.552% VDD, 2.574% VSS | port-route-18, top-route-08 sign-off; `make check-ir` on them | 0b5b42b, abd3449 |
+| top setup and hold | no violation | setup +7.5 ps (SS); hold +8.5 ps (FF) | top-route-08 sign-off | abd3449 |
+| top clocks | clock-pin slew 60 ps at TT | 40.8 ps | same | abd3449 |
+| top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
+| flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
+| detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
+| `make signoff` time | within 6 hours | not run as one command at these commits; its steps took about 3 h 50 min by hand on this machine (partition 103 min, top 58 min, both sign-off runs 44 min, own checks about 20 min) | port-route-18, top-route-08 | abd3449 |
+| SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
 
-What is open, each with its figure and cause in `signoff/pending`, the run
-records and the integration notes (section 9):
+What is open, with its figure and cause in `signoff/pending` and the run
+record of top-route-08 (section 4):
 
-- Partition VSS drop, 0.450%: the SA-table SRAM's clock buffer beside the
-  leaf buffer whose input net it shares, where the strap pair beside the
-  SRAM's pins has no vias to the rails. The fix moves the buffer 4.5 um
-  west (`SRAM_CLOCK_BUFFER_WEST`), which needs a new route; its first try
-  (run port-cts-02) cost setup and hold at global route, which the ECO's
-  new rounds may now absorb. A build from the clock tree with it has been
-  started, not finished.
-- Top: built on port-route-16's views. A build on port-route-17's views,
-  started in this session and not finished, still read -21.6 ps at
-  `u_port3/out_ready` after the repair at global route (TNS -88.9 ps), so
-  the partition's fix does not close the top's `out_ready` by itself. Its
-  path shows why: the budget counts from the top's reference register at
-  its late arrival (661.4 ps at SS) and the partition captures at its early
-  arrival (308.0 ps to `u_port3/clk` plus about 306 ps inside), so the 5%
-  early and late clock derate on about 620 ps of insertion on each side,
-  with no reconvergence credit, takes the 40 ps of top wire. The next fix is
-  less insertion or a balance that allows for the derate.
-- Top IR drop 2.057% at a register file's clock
-  buffer; 3 partition input pins over 80 ps. The GDS merge doubled the via
-  cells that both levels name alike; the partition's are renamed since, which
-  the hand-off's GDS check and LVS passed on top-route-07's merged again
-  (DRC not run on it).
-- Flat timing, `check-ir` over both levels, the hand-off of the top's
-  GDS; `make signoff` within 6 hours on this machine; release 1.0.
+- Flat timing. The top reads each partition through a timing view that
+  carries no derate (`write_timing_model` ignores `set_timing_derate`, tried
+  on a small block), so its own sign-off reads the partition's inner paths
+  about 5% optimistic. Flat timing then misses at `out_ready`, which inside
+  the partition reaches both the output lanes, clocked early for setup, and
+  the beat FIFO's read-select copies, clocked late on purpose (setup
+  -10.0 ps, hold -3.8 ps), and at a band input into `u_port3` (-12.4 ps).
+  The late copies also lie 60.6 ps after the flat mean clock arrival. The
+  fix belongs to the partition (a wider `out_ready` window, or views that
+  carry the derate); it needs a partition and a top rebuild.
+- One `make signoff` from a clean clone at one commit, its time against
+  6 hours, and release 1.0.
 
 Earlier status sections are kept in `runs/history.rst`.
 
