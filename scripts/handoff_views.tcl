@@ -175,9 +175,23 @@ foreach name [lrange [split $annotation \n] 1 end] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
+    # A port drives its net too; one that nothing loads (the top's penable,
+    # which the APB slave does not use) has no wire and no parasitics.
     set split [string last / $name]
+    if {$split < 0} {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            lappend missing $name
+            continue
+        }
+        set net [$port getNet]
+        if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend missing $name
+        }
+        continue
+    }
     set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$split < 0 || $inst eq "NULL"} {
+    if {$inst eq "NULL"} {
         lappend missing $name
         continue
     }
