@@ -148,6 +148,12 @@ On the final databases and sign-off outputs of port-route-18 and this run:
   6.8 to 14.0 ps from the top's. Setup at FF passes (+93.0 ps). No driver
   without parasitics.
 
+* ``make handoff``: both levels written and checked (the top's GDS with the
+  partition merged against the partition's own, 22 files in each manifest)
+  after commit 5098298; the first try stopped at the top's SS view, whose
+  annotation check took the unused ``penable`` port, which has no wire, for
+  a loaded driver.
+
 The top's own sign-off passes where flat timing does not, because the
 partition's timing view carries no derate: ``write_timing_model`` wrote the
 same model with and without ``set_timing_derate`` on a small block of

@@ -36,7 +36,11 @@ folder (commits 49b22eb to abd3449), not by one `make signoff`.
 - Own checks on these runs: `check-targets`, `check-ir` (both levels 2.552%
   / 2.574% at 1.25 times the power), `scan-shift` and `xsim` pass.
   `flat-sta` fails: setup -12.4 ps at SS, hold -3.8 ps at FF, boundary
-  arrival 60.6 ps against 45.5 ps. `handoff`: see below.
+  arrival 60.6 ps against 45.5 ps. `make handoff` wrote and checked both
+  levels' GDS (the top's with the partition merged), LEF, Liberty per
+  corner, netlists, SPEF and SDC per mode, with manifests, once its
+  annotation check no longer took the unused `penable` port for a loaded
+  driver (commit 5098298).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -55,7 +59,7 @@ folder (commits 49b22eb to abd3449), not by one `make signoff`.
 | top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
 | flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
 | detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
-| `make signoff` time | within 6 hours | not run as one command at these commits; its steps took about 3 h 50 min by hand on this machine (partition 103 min, top 58 min, both sign-off runs 44 min, own checks about 20 min) | port-route-18, top-route-08 | abd3449 |
+| `make signoff` time | within 6 hours | not run as one command at these commits; its steps took about 4 h 5 min by hand on this machine (partition 103 min, top 61 min, both sign-off runs 44 min, own checks 37 min), without the stopped first top route | port-route-18, top-route-08 | abd3449, 5098298 |
 | SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
 
 What is open, with its figure and cause in `signoff/pending` and the run
