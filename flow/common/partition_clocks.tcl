@@ -8,8 +8,10 @@
 # tree moves to the end of the register tree's delay buffers, its long
 # wires get repeaters, and the register tree's delay is then set on a
 # global route so that the registers inside the partitions (pin arrival
-# plus the view's internal clock latency) are clocked with the top's
-# registers on average, at every corner of the session.
+# plus the mean clock arrival inside the partition, written beside each
+# corner's view) are clocked with the top's registers on average, at every
+# corner of the session. partition_trim.tcl trims the result again after
+# the routing stage's global route.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
