@@ -96,9 +96,9 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME it passed at commit 948b948
-in 30.9 minutes, beside a partition route and a top flow; later commits
-change comments, `signoff/pending` and documents only.
+self-test. From a clean clone with an empty HOME, `.ci/run` passed at
+commit 9f0a4ae in 9.5 minutes on this machine; the commit after it changes
+a comment only.
 
 ## Make targets
 
