@@ -19,8 +19,7 @@ edge. The top's picture is `runs/secy_top_final.png` (run top-route-08).*
 Both levels pass their whole sign-off runs: **SIGNOFF PASS** at `secy_port`
 (run port-route-18, 28 checks) and at `secy_top` (run top-route-08, built on
 port-route-18's views, 29 checks). One own check fails, flat timing of both
-levels together, so the design is not yet handed off and release 1.0 has not
-been made. The runs were built by hand stage by stage from an empty build
+levels together, so release 1.0 has not been made. The runs were built by hand stage by stage from an empty build
 folder (commits 49b22eb to abd3449), not by one `make signoff`.
 
 - `secy_port` (`runs/port-route-18.rst`): each SRAM's clock buffer now stands
