@@ -637,11 +637,14 @@ the least time of any input, so they are set late on purpose. A window of
 the next build, and 18 ps of setup at global route went with it.
 
 The beat FIFO's read-select copies take ``out_ready`` as well, and each
-copy's flip-flops are clocked through two buffers of their own after their
-leaf. They came 67.5 ps after the port registers' mean at SS in run
-port-route-14, beyond the 45.5 ps, so the partition's sign-off configuration
-lists them as registers clocked apart for pin timing (``[[timing.offset]]``,
-with its reason). The partition's timing views and flat timing carry their
+copy's flip-flops are clocked through a buffer of their own after their
+leaf. Up to run port-route-18 there were two such buffers, and the copies
+came 67.5 ps after the port registers' mean at SS in run port-route-14,
+beyond the 45.5 ps. Flat timing of run top-route-08 then read hold from
+``out_ready`` at -3.7 ps (SS) and -3.8 ps (FF) at the copies, with setup into
+them at +62.8 ps, so one buffer was taken out. The partition's sign-off
+configuration lists the copies as registers clocked apart for pin timing
+(``[[timing.offset]]``, with its reason). The partition's timing views and flat timing carry their
 real clock arrival, so the top's budget for ``out_ready`` is timed against
 it. The other 1,825 port registers lay within 35.3 ps of their mean at SS
 in the sign-off of run port-route-15, and the port registers within 33.6 ps
@@ -1293,7 +1296,24 @@ checks that the split holds, since neither level alone sees the whole path.
 The top drives ``pn_rsp_*`` from the bank's data registers through the
 forward select, a 64-bit zero detect and the response crossbar. They are
 estimated to reach the partition pin about 452 ps after the clock at SS,
-within the 545 ps budget. The configuration inputs are registered in the
+within the 545 ps budget. Since they never arrive right after the clock,
+``pn_rsp_valid``, ``pn_rsp_exhausted`` and ``pn_rsp_pn`` carry a minimum input
+delay of 40 ps, where every other minimum delay is 0. With 0, the flow put a
+hold buffer on 65 of these pins, one took 124 ps of the band path at SS, and
+flat timing of run top-route-08 missed setup there by 12.4 ps, while hold
+through these pins met by at least 108 ps at FF. The top's sign-off holds the
+top to that minimum through the hold arcs of the partition's timing view.
+
+Flat timing reads a port path about 27 ps worse than the partition alone:
+the derate spreads the top's clock insertion ahead of the partition (about
+270 ps at SS) between the budget's reference register and the capturing
+one, and a path from a port gets no reconvergence credit for it, while the
+top's 40 ps allowance returns about 10 ps. The partition's timing view is
+also written without the derate, so the top reads the partition's share of
+a path some 5% short. For ``out_ready``, which leaves the partition the least
+time, the implementation flows therefore close the path inside its budget:
+the partition's by 20 ps and the top's by 10 ps (``FLOW_OUT_READY_MARGIN``).
+Sign-off, the timing views and flat timing read the budgets above. The configuration inputs are registered in the
 partition before any decode, so they end at flip-flops (+224 ps of slack in
 run port-place-02).
 

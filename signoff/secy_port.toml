@@ -106,10 +106,19 @@ modes     = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.630]
 
 [[timing.port]]
-name      = ["pn_*", "cfg_*", "bist_*"]
+name      = ["pn_req_*", "cfg_*", "bist_*"]
 modes     = ["func", "capture", "mbist"]
 input_ns  = [0.0, 0.545]
 output_ns = [0.0, 0.545]
+
+# The PN responses come from the top's bank data registers through the
+# forward select, the zero detect and the response crossbar, so they carry a
+# minimum delay of 40 ps (Specification, section 9.2). The top's sign-off
+# holds the top to it through the hold arcs of the partition's timing view.
+[[timing.port]]
+name      = ["pn_rsp_*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.040, 0.545]
 
 [[timing.port]]
 name      = ["scan_in", "scan_out", "scan_en", "test_mode"]
@@ -125,10 +134,10 @@ output_ns = [0.0, 4.040]
 
 # The beat FIFO's read-select copies capture out_ready, whose budget leaves
 # the least time of any input (630 ps of the period). The clock-tree stage
-# (register_balance.tcl) clocks each copy through two buffers after its
-# leaf, so that they capture later than the port registers' mean, by up to
-# 67.5 ps at SS in run port-route-14 against the 45.5 ps that the skew
-# check allows. The partition's timing views carry that clock arrival into
+# (register_balance.tcl) clocks each copy through a buffer of its own
+# after its leaf, so that they capture later than the port registers' mean.
+# With two such buffers they came up to 67.5 ps after it at SS in run
+# port-route-14, against the 45.5 ps that the skew check allows. The partition's timing views carry that clock arrival into
 # the top's timing, and flat timing reads it from the routed clock tree,
 # so the top's budget for out_ready is timed against the real capture edge.
 [[timing.offset]]

@@ -144,9 +144,14 @@ puts "register_balance.tcl: $removed delay buffers removed and $added added ahea
 # The select copies take out_ready, which arrives 630 ps into the cycle,
 # while the paths that they launch into the output register had 219 ps to
 # spare (run port-route-08, after the balance above). Each copy's flip-flops
-# are clocked through two buffers of their own after their leaf, about 70 ps
-# later than before.
+# are clocked through a buffer of their own after their leaf. With two
+# buffers (about 44 ps at SS), flat timing of run top-route-08 read setup
+# into the copies at +62.8 ps and out of them at +159.5 ps, but hold from
+# out_ready at -3.7 ps (SS) and -3.8 ps (FF), and the copies 53.4 to 60.6 ps
+# after the flat mean clock arrival at SS, against 45.5 ps: one buffer
+# takes about 22 ps of that back.
 set skew_cell BUFx4f_ASAP7_75t_L
+set skew_stages {a}
 set skewed 0
 set by_net [dict create]
 foreach pin [get_pins -quiet {u_beat_fifo/g_select*/value*/CLK}] {
@@ -158,7 +163,7 @@ if {![dict size $by_net]} {
 dict for {net pins} $by_net {
     set first [get_cells -of_objects [lindex $pins 0]]
     lassign [[sta::sta_to_db_inst $first] getLocation] x y
-    foreach stage {a b} {
+    foreach stage $skew_stages {
         insert_buffer -buffer_cell $skew_cell -load_pins $pins \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name "select_skew_${skewed}_$stage" -net_name "select_skew_${skewed}_$stage"
