@@ -129,29 +129,31 @@ proc output_budget {budget ports} {
     set_output_delay {*}$outside -min 0 $ports
 }
 
+# Implementation margin on the frame inputs (flow only, FLOW_INPUT_MARGIN in
+# ps): flat timing of both levels reads a path from a top port about 27 ps
+# worse than the partition alone, because the derate spreads the top's
+# clock insertion ahead of the partition (about 270 ps at SS) between the
+# budget's reference register and the capturing one, and a path from a port
+# gets no reconvergence credit for it. The top's wire allowance returns
+# some of it. In run top-route-08's flat timing, out_ready missed setup by
+# 10.0 ps at the output register lanes (the partition alone +2.2 ps) and
+# in_sop by 4.8 ps at the beat FIFO's occupancy. The flow closes these
+# inputs inside their budgets by this margin. Sign-off and the timing views
+# read the budgets themselves.
+set input_margin 0
+if {[info exists ::env(FLOW_INPUT_MARGIN)] && $sdc_mode ne "shift"} {
+    set input_margin $::env(FLOW_INPUT_MARGIN)
+}
+
 # Packet input, west edge
 set packet_budget [port_budget [expr {410 + $top_wire}]]
-input_budget $packet_budget [get_ports {in_valid in_sop in_eop in_data[*] in_bytes[*]}]
+input_budget [expr {$packet_budget + $input_margin}] [get_ports {in_valid in_sop in_eop in_data[*] in_bytes[*]}]
 output_budget $packet_budget [get_ports in_ready]
 
 # Cipher output, east edge
 set cipher_budget [port_budget [expr {590 + $top_wire}]]
 output_budget $cipher_budget [get_ports {out_valid out_sop out_eop out_bypass out_data[*] out_bytes[*] out_sa[*] out_pn[*] out_offset[*]}]
-# Implementation margin (flow only, FLOW_OUT_READY_MARGIN in ps): flat timing
-# of both levels reads a port path about 27 ps worse than the partition
-# alone, because the derate spreads the top's clock insertion ahead of the
-# partition (about 270 ps at SS) between the budget's reference register
-# and the capturing one, and a port path gets no reconvergence credit for
-# it. The top's wire allowance returns about 10 ps of it. out_ready leaves
-# the partition the least time of any input, and in run top-route-08's flat
-# timing it missed setup by 10.0 ps at the output register lanes, where the
-# partition alone read +2.2 ps. The flow closes it inside its budget by
-# this margin. Sign-off and the timing views read the budget itself.
-set out_ready_margin 0
-if {[info exists ::env(FLOW_OUT_READY_MARGIN)] && $sdc_mode ne "shift"} {
-    set out_ready_margin $::env(FLOW_OUT_READY_MARGIN)
-}
-input_budget [expr {$cipher_budget + $out_ready_margin}] [get_ports out_ready]
+input_budget [expr {$cipher_budget + $input_margin}] [get_ports out_ready]
 
 # PN store, configuration and MBIST, north edge. These ports join registers
 # of the partition and of the top's PN band in one cycle. The top takes 60%
@@ -159,19 +161,22 @@ input_budget [expr {$cipher_budget + $out_ready_margin}] [get_ports out_ready]
 # partition, and the partition keeps the remaining 364 ps.
 set band_budget [port_budget [expr {0.6 * $core_period}]]
 input_budget $band_budget [get_ports {pn_req_ready pn_rsp_valid pn_rsp_exhausted pn_rsp_pn[*]}]
-# The PN responses leave the top's bank data registers through the forward
-# select, the zero detect and the response crossbar, so they never reach
-# the pin right after the clock. With a minimum delay of 0 the flow put a
-# hold buffer (HB4xp67) on 65 of these pins, and at SS one took 124 ps of
-# the band path: flat timing of run top-route-08 missed setup by 12.4 ps at
-# u_port3/u_pn_client/response_exhausted, while hold through these pins met
-# by 108 ps and more at FF. The top's sign-off holds it to this minimum
-# through the hold arcs of the partition's timing view.
-if {$sdc_mode ne "shift"} {
-    set_input_delay {*}$outside -min 40 [get_ports {pn_rsp_valid pn_rsp_exhausted pn_rsp_pn[*]}]
-}
 output_budget $band_budget [get_ports {pn_req_valid pn_req_sa[*]}]
 input_budget $band_budget [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+# The PN responses leave the top's bank data registers through the forward
+# select, the zero detect and the response crossbar, and the configuration
+# inputs leave the bridge's registers over up to 90 um of wire, so neither
+# reaches the pin right after the clock. With a minimum delay of 0 the flow
+# put a hold buffer (HB4xp67) on 65 PN response and 44 configuration pins,
+# which took up to 124 ps of these paths at SS: flat timing of run
+# top-route-08 missed setup by 12.4 ps at u_port3's response_exhausted and
+# by 5.9 ps at u_port0's rule_write_data, while hold through these pins met
+# by 57 ps and more at FF. The top's sign-off holds the top to this
+# minimum through the hold arcs of the partition's timing view.
+if {$sdc_mode ne "shift"} {
+    set_input_delay {*}$outside -min 40 \
+        [get_ports {pn_rsp_valid pn_rsp_exhausted pn_rsp_pn[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+}
 output_budget $band_budget [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
 input_budget $band_budget [get_ports {bist_hold bist_start}]
 output_budget $band_budget [get_ports {bist_idle bist_done bist_fail[*]}]

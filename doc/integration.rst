@@ -365,8 +365,8 @@ it shifts and captures.
 
 Every budget counts from the mean clock arrival at the level's registers,
 every input is driven by ``BUFx4_ASAP7_75t_R``, every output sees 4 fF, and
-every minimum delay is 0, except at the partition's ``pn_rsp_*`` inputs (40 ps,
-Specification, section 9.2). The top's budgets are listed below. ``capture``
+every minimum delay is 0, except at the partition's ``pn_rsp_*`` and
+configuration inputs (40 ps, Specification, section 9.2). The top's budgets are listed below. ``capture``
 and ``mbist`` use the ``func`` budgets.
 
 .. list-table::

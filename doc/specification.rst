@@ -1296,24 +1296,30 @@ checks that the split holds, since neither level alone sees the whole path.
 The top drives ``pn_rsp_*`` from the bank's data registers through the
 forward select, a 64-bit zero detect and the response crossbar. They are
 estimated to reach the partition pin about 452 ps after the clock at SS,
-within the 545 ps budget. Since they never arrive right after the clock,
-``pn_rsp_valid``, ``pn_rsp_exhausted`` and ``pn_rsp_pn`` carry a minimum input
-delay of 40 ps, where every other minimum delay is 0. With 0, the flow put a
-hold buffer on 65 of these pins, one took 124 ps of the band path at SS, and
-flat timing of run top-route-08 missed setup there by 12.4 ps, while hold
-through these pins met by at least 108 ps at FF. The top's sign-off holds the
-top to that minimum through the hold arcs of the partition's timing view.
+within the 545 ps budget. The configuration inputs come from the bridge's
+registers over up to 90 um of wire. Since neither reaches the pin right after
+the clock, ``pn_rsp_valid``, ``pn_rsp_exhausted``, ``pn_rsp_pn``, ``cfg_valid``,
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` carry a minimum input delay of
+40 ps, where every other minimum delay is 0. With 0, the flow put a hold
+buffer on 65 PN response and 44 configuration pins, which took up to 124 ps
+of these paths at SS. Flat timing of run top-route-08 then missed setup by
+12.4 ps at ``u_port3``'s ``response_exhausted`` and by 5.9 ps at ``u_port0``'s
+``rule_write_data``, while hold through these pins met by 57 ps and more at
+FF. The top's sign-off holds the top to that minimum through the hold arcs of
+the partition's timing view.
 
-Flat timing reads a port path about 27 ps worse than the partition alone:
-the derate spreads the top's clock insertion ahead of the partition (about
-270 ps at SS) between the budget's reference register and the capturing
-one, and a path from a port gets no reconvergence credit for it, while the
-top's 40 ps allowance returns about 10 ps. The partition's timing view is
-also written without the derate, so the top reads the partition's share of
-a path some 5% short. For ``out_ready``, which leaves the partition the least
-time, the implementation flows therefore close the path inside its budget:
-the partition's by 20 ps and the top's by 10 ps (``FLOW_OUT_READY_MARGIN``).
-Sign-off, the timing views and flat timing read the budgets above. The configuration inputs are registered in the
+Flat timing reads a path from a top port about 27 ps worse than the
+partition alone: the derate spreads the top's clock insertion ahead of the
+partition (about 270 ps at SS) between the budget's reference register and
+the capturing one, and a path from a port gets no reconvergence credit for
+it, while the top's 40 ps allowance returns some of it. The partition's
+timing view is also written without the derate, so the top reads the
+partition's share of a path some 5% short. In run top-route-08 flat timing
+missed setup by 10.0 ps from ``p2_out_ready`` and by 4.8 ps from
+``p2_in_sop``. The implementation flows therefore close the frame inputs
+(``in_*`` and ``out_ready``) inside their budgets: the partition's by 20 ps and
+the top's by 10 ps (``FLOW_INPUT_MARGIN``). Sign-off, the timing views and
+flat timing read the budgets above. The configuration inputs are registered in the
 partition before any decode, so they end at flip-flops (+224 ps of slack in
 run port-place-02).
 

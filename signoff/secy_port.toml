@@ -106,17 +106,24 @@ modes     = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.630]
 
 [[timing.port]]
-name      = ["pn_req_*", "cfg_*", "bist_*"]
+name      = ["pn_req_*", "bist_*"]
 modes     = ["func", "capture", "mbist"]
 input_ns  = [0.0, 0.545]
 output_ns = [0.0, 0.545]
 
-# The PN responses come from the top's bank data registers through the
-# forward select, the zero detect and the response crossbar, so they carry a
-# minimum delay of 40 ps (Specification, section 9.2). The top's sign-off
-# holds the top to it through the hold arcs of the partition's timing view.
 [[timing.port]]
-name      = ["pn_rsp_*"]
+name      = ["cfg_ready", "cfg_rvalid", "cfg_rdata"]
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.545]
+
+# The PN responses come from the top's bank data registers through the
+# forward select, the zero detect and the response crossbar, and the
+# configuration inputs from the bridge's registers over up to 90 um of
+# wire, so they carry a minimum delay of 40 ps (Specification, section
+# 9.2). The top's sign-off holds the top to it through the hold arcs of
+# the partition's timing view.
+[[timing.port]]
+name      = ["pn_rsp_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
 modes     = ["func", "capture", "mbist"]
 input_ns  = [0.040, 0.545]
 
