@@ -64,16 +64,18 @@ folder (commits 49b22eb to abd3449), not by one `make signoff`.
 What is open, with its figure and cause in `signoff/pending` and the run
 record of top-route-08 (section 4):
 
-- Flat timing. The top reads each partition through a timing view that
-  carries no derate (`write_timing_model` ignores `set_timing_derate`, tried
-  on a small block), so its own sign-off reads the partition's inner paths
-  about 5% optimistic. Flat timing then misses at `out_ready`, which inside
-  the partition reaches both the output lanes, clocked early for setup, and
-  the beat FIFO's read-select copies, clocked late on purpose (setup
-  -10.0 ps, hold -3.8 ps), and at a band input into `u_port3` (-12.4 ps).
-  The late copies also lie 60.6 ps after the flat mean clock arrival. The
-  fix belongs to the partition (a wider `out_ready` window, or views that
-  carry the derate); it needs a partition and a top rebuild.
+- Flat timing. Read by start and end on top-route-08 and port-route-18, its
+  misses fall into four classes: `out_ready` and `in_sop` paths, which flat
+  timing reads about 27 ps worse than the partition alone (the derate over
+  the top's clock insertion ahead of each partition, and views written
+  without the derate); hold buffers on the `pn_rsp_*` and `cfg_*` inputs
+  (up to 124 ps at SS) on band paths that met hold by 57 ps or more at FF;
+  and the beat FIFO's read-select copies, clocked two buffers late.
+  Commits a7ea097 and 62f99c4 answer them: one select-copy buffer, a 40 ps
+  minimum input delay on `pn_rsp_*` and the configuration inputs, and flow
+  margins on the frame inputs (20 ps in the partition, 10 ps at the top;
+  sign-off reads the budgets themselves). Neither level has been built and
+  signed off with them yet.
 - One `make signoff` from a clean clone at one commit, its time against
   6 hours, and release 1.0.
 
