@@ -172,11 +172,12 @@ input_budget $band_budget [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[
 # top-route-08 missed setup by 12.4 ps at u_port3's response_exhausted and
 # by 5.9 ps at u_port0's rule_write_data, while hold through these pins met
 # by 57 ps and more at FF. The top's sign-off holds the top to this
-# minimum through the hold arcs of the partition's timing view.
-if {$sdc_mode ne "shift"} {
-    set_input_delay {*}$outside -min 40 \
-        [get_ports {pn_rsp_valid pn_rsp_exhausted pn_rsp_pn[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-}
+# minimum through the hold arcs of the partition's timing view. It holds in
+# shift mode too, where the same top logic drives these pins: with 0 there,
+# the first sign-off without those hold buffers (make-signoff-03) missed
+# shift-mode hold at the flip-flops' data pins by 28.7 ps.
+set_input_delay {*}$outside -min 40 \
+    [get_ports {pn_rsp_valid pn_rsp_exhausted pn_rsp_pn[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 output_budget $band_budget [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
 input_budget $band_budget [get_ports {bist_hold bist_start}]
 output_budget $band_budget [get_ports {bist_idle bist_done bist_fail[*]}]

@@ -128,6 +128,11 @@ modes     = ["func", "capture", "mbist"]
 input_ns  = [0.040, 0.545]
 
 [[timing.port]]
+name      = ["pn_rsp_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes     = ["shift"]
+input_ns  = [0.040, 4.040]
+
+[[timing.port]]
 name      = ["scan_in", "scan_out", "scan_en", "test_mode"]
 modes     = ["func", "capture", "mbist"]
 input_ns  = [0.0, 0.403]
