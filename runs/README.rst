@@ -59,6 +59,9 @@ port-route-18  secy_port  global (18)   -6.55        -0.065    -3.5       0     
 port-route-18  secy_port  final (28)    +2.2         0         +5.3       0         0       9,077 cells+macros, 54.89%
 top-route-08   secy_top   global (29)   +0.8         0         +4.0       0         n/a     die 87,085
 top-route-08   secy_top   final (30)    +7.5         0         +8.5       0         0       die 87,085
+port-route-19  secy_port  global (31)   -14.7        -21.0     n/a        0         n/a     core 16,647
+port-route-19  secy_port  final (32)    -5.3         -0.050    -28.7      0         0       9,079 cells+macros, 54.90%
+top-route-09   secy_top   final (33)    0.0          0         -5.9       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -137,4 +140,12 @@ over the four modes): SIGNOFF PASS. (29) The routing stage's global route
 after its repair, the partition pin drivers' sizing and the balance trim,
 read again in one session (setup at SS, hold at FF). (30) The whole sign-off
 run at commit abd3449 (setup at SS, hold at FF, worst over the four modes):
-SIGNOFF PASS.
+SIGNOFF PASS. (31) Inside ``make signoff`` at 62f99c4 (run
+make-signoff-03): the global route after its repair against the budgets
+themselves, read in a session of its own (the flow read -34.5 ps with its
+20 ps margin on the frame inputs); TNS is the flow's. (32) The partition's
+whole sign-off run inside that make signoff (setup at SS, hold in shift at
+SS, worst over the four modes): SIGNOFF FAIL on slack; at 59d1b1e the same
+database leaves only the setup miss. (33) The top's whole sign-off run
+inside that make signoff (setup at SS, hold at FF): SIGNOFF FAIL on slack
+and levels.

@@ -123,11 +123,113 @@ signoff`` (2,191 s): **SIGNOFF FAIL, 26 checks passed, failed: slack**.
   gives it in shift mode too.
 
 The same database signed off at 59d1b1e (a clone of that commit with the
-partition's build folder linked in, 1,8xx s): **SIGNOFF FAIL, failed:
-slack**, only the setup miss above left (69 of 72 slack items pass).
+partition's build folder linked in): **SIGNOFF FAIL, 26 checks passed,
+failed: slack**, only the setup miss above left (69 of 72 slack items
+pass). With the pending row of a8cd289 that run would read OPEN.
 
 Other figures, the same in both runs: utilization 54.90%, power
 23.61 mW, IR drop 0.352% (2.46 mV), clock-pin slew 37.9 ps, port skew
 24.1 ps (32.4 ps in port-route-18), hold in ``func`` +11.3 ps (SS),
 +5.5 ps (FF), DRC, LVS, routing, electrical, equivalence, gate level,
 bench, coverage and mutants pass.
+
+5. Top build (top-route-09)
+===========================
+
+``top-final`` took 5,035 s on 10 threads, beside the partition's sign-off
+for its first 36 minutes: global route 11 min (setup -30.8 ps with the
+flow's 10 ps margin on the frame inputs), detailed route 44 min (14
+iterations: 9,199, 2,481, 2,412, 325, 190, 169, 167 five times, 20, 17,
+17 and 0 violations; peak 17.1 GB). The trim after global routing set 8
+balance buffers to SLVT, the pin buffers of ``u_port1`` and ``u_port2`` to
+SLVT, and read the partitions' registers within 5.2 ps of the top's at
+slow and fast. The route ECO read setup -2.0 ps and hold -9.5 ps on the
+routed top and left setup 0.0 ps and hold -8.4 ps (11 cells faster, 3
+slower; SLVT 16.71% of 27,707 cells).
+
+6. Top sign-off
+===============
+
+``signoff run signoff/secy_top.toml -j 10 --record`` (1,589 s): **SIGNOFF
+FAIL, 26 checks passed, failed: slack, levels**.
+
+* hold -5.9 ps at FF and -2.4 ps at TT in every mode, from
+  ``p3_out_ready`` to ``u_port3/out_ready``, one endpoint. The new
+  partition's view asks about 5 ps more hold at ``out_ready`` on the fall
+  arc (104.9 ps against 99.5 ps at FF), and the top's flow, closing
+  ``p*_out_ready`` 10 ps inside its setup budget, left the path as it was;
+* ``levels``: the partition's report says FAIL.
+
+Setup met (worst 0.0 ps), IR 1.781% (12.5 mV; limit 2.0%), clock-pin
+slew 37.2 ps, port skew 19.6 ps, power 169.4 mW, DRC, LVS, electrical and
+clocks pass.
+
+7. Flat timing
+==============
+
+``make -j4 flat-sta`` on this run's sign-off netlists and parasitics (every
+driver annotated), beside the ``flat-sta`` step of ``make signoff``
+itself:
+
+=====================  ====================  ==================================
+Item                   top-route-08          this run
+=====================  ====================  ==================================
+setup, SS              -12.4 ps, -2.37 ns    -21.5 ps, -8.52 ns
+                                             (``u_port0`` lanes, ``out_ready``)
+hold, SS               -3.7 ps               -4.0 ps (``u_port3/output_empty``)
+hold, FF               -3.8 ps               -11.8 ps (same)
+boundary arrival, SS   53.4 to 60.6 ps       45.8 to 67.6 ps (select copies)
+boundary skew, SS      6.8 to 14.0 ps        17.0 to 38.8 ps (passes)
+band inputs            -12.4 ps, -5.9 ps     not among the failing endpoints
+=====================  ====================  ==================================
+
+The band paths are answered: no ``pn_rsp_*`` or ``cfg_*`` path is among the
+worst. The frame inputs are not: the partition's own setup at
+``out_ready`` got worse (section 3), and the top's hold miss at
+``p3_out_ready`` carries into flat timing at ``output_empty``. The
+partitions' registers also lie 17 to 39 ps after the top's in flat
+timing at SS, where the trim read 5.2 ps from the views' mean arrivals,
+so the select copies, one buffer late, still come up to 67.6 ps after the
+flat mean. That difference between the views' mean and flat timing's is
+not traced yet.
+
+8. Times and what did not finish
+================================
+
+=====================  ==========
+Step                   Time
+=====================  ==========
+port-final             7,550 s
+signoff secy_port      2,191 s
+top-final              5,035 s (beside the partition's sign-off)
+signoff secy_top       1,589 s
+check-targets          2 s, passed
+flat-sta               failed (section 7)
+=====================  ==========
+
+``make signoff`` started at 02:02 UTC; the two sign-off runs had ended by
+06:00 UTC. Its own checks after flat timing (``check-ir``, ``scan-shift``,
+``xsim``, ``handoff``) were still running when this record was written, so
+their outcome in this run is not known. A clean-clone ``.ci/run`` with an
+empty HOME passed at a8cd289 in 1,310 s beside it.
+
+9. Outcome and next steps
+=========================
+
+Neither level signs off at this commit, where port-route-18 and
+top-route-08 (abd3449) both did. What the run settles:
+
+* the 40 ps minimum on ``pn_rsp_*`` and ``cfg_*`` removes the band classes
+  from flat timing, with no hold miss at those pins in the top's sign-off;
+* the flow margin on the frame inputs did not help the partition's
+  ``out_ready`` setup, and at the top it took away the room that hold
+  repair had at ``p*_out_ready``;
+* one select-copy buffer still leaves the copies 45.8 to 67.6 ps after the
+  flat mean, since the partitions came out late against the top in flat
+  timing.
+
+Next: take the flow margins out again (both levels), trace why the views'
+mean arrival and flat timing disagree by up to 34 ps at ``u_port3``, and
+give the ``out_ready`` lanes their time from the clock inside the port
+skew limit, or restructure the buffer tree of ``out_ready`` in the
+partition.

@@ -16,30 +16,26 @@ edge. The top's picture is `runs/secy_top_final.png` (run top-route-08).*
 
 ## Status
 
-Both levels pass their whole sign-off runs: **SIGNOFF PASS** at `secy_port`
-(run port-route-18, 28 checks) and at `secy_top` (run top-route-08, built on
-port-route-18's views, 29 checks). One own check fails, flat timing of both
-levels together, so release 1.0 has not been made. The runs were built by hand stage by stage from an empty build
-folder (commits 49b22eb to abd3449), not by one `make signoff`.
+Nothing is signed off at the head of main, and release 1.0 has not been
+made.
 
-- `secy_port` (`runs/port-route-18.rst`): each SRAM's clock buffer now stands
-  4.5 um west of its pin, beside a strap pair with vias to the rails; the
-  worst VSS drop fell from 0.450% to 0.318%. Setup +2.2 ps at SS, hold
-  +5.3 ps at FF, port skew 32.4 ps, clock-pin slew 33.4 ps.
-- `secy_top` (`runs/top-route-08.rst`): the top's tree now aligns the
-  partitions' mean clock arrival, written beside each timing view, with the
-  mean of the top's registers, instead of the partitions' latest register,
-  and a trim after global routing corrects the balance by threshold flavour.
-  Setup +7.5 ps at SS (-23.0 ps in top-route-07), hold +8.5 ps, IR 1.754% /
-  1.741%, electrical, DRC, LVS and gate level pass.
-- Own checks on these runs: `check-targets`, `check-ir` (both levels 2.552%
-  / 2.574% at 1.25 times the power), `scan-shift` and `xsim` pass.
-  `flat-sta` fails: setup -12.4 ps at SS, hold -3.8 ps at FF, boundary
-  arrival 60.6 ps against 45.5 ps. `make handoff` wrote and checked both
-  levels' GDS (the top's with the partition merged), LEF, Liberty per
-  corner, netlists, SPEF and SDC per mode, with manifests, once its
-  annotation check no longer took the unused `penable` port for a loaded
-  driver (commit 5098298).
+- **Last signed-off builds** (commit abd3449, built by hand stage by stage):
+  **SIGNOFF PASS** at `secy_port` (run port-route-18, 28 checks) and at
+  `secy_top` (run top-route-08, 29 checks). The table below gives their
+  figures. Flat timing of both levels together failed on them (setup
+  -12.4 ps at SS, hold -3.8 ps at FF, boundary arrival 60.6 ps against
+  45.5 ps).
+- **make signoff at 62f99c4** (`runs/make-signoff-03.rst`, one command from
+  a clean clone, with the constraint changes of a7ea097 and 62f99c4 for
+  flat timing): `secy_port` SIGNOFF FAIL on slack (setup -5.3 ps at SS
+  from `out_ready` into the output lanes; shift-mode hold -28.7 ps at the
+  PN response pins, which 59d1b1e fixes in the constraints, leaving only
+  the setup miss on the same database); `secy_top` SIGNOFF FAIL on slack
+  (hold -5.9 ps at FF from `p3_out_ready`) and levels. Flat timing: setup
+  -21.5 ps, hold -11.8 ps at FF, boundary arrival 67.6 ps; the band-input
+  classes are gone, the `out_ready` class is worse. The partition took
+  2 h 6 min to GDS, the top 1 h 24 min, the two sign-off runs 36 and
+  26 minutes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -57,27 +53,30 @@ folder (commits 49b22eb to abd3449), not by one `make signoff`.
 | top clocks | clock-pin slew 60 ps at TT | 40.8 ps | same | abd3449 |
 | top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
 | flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
+| flat timing, head of main | same | setup -21.5 ps at SS, hold -11.8 ps at FF; boundary arrival 67.6 ps; every driver annotated | make-signoff-03, `make -j4 flat-sta` | 62f99c4 |
 | detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
-| `make signoff` time | within 6 hours | not run as one command at these commits; its steps took about 4 h 5 min by hand on this machine (partition 103 min, top 61 min, both sign-off runs 44 min, own checks 37 min), without the stopped first top route | port-route-18, top-route-08 | abd3449, 5098298 |
+| `make signoff` time | within 6 hours | one command from a clean clone: both levels to GDS and both sign-off runs in 3 h 57 min (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, then the top's sign-off 26 min); the own checks after them had not all finished at the record | make-signoff-03 | 62f99c4 |
 | SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
 
 What is open, with its figure and cause in `signoff/pending` and the run
-record of top-route-08 (section 4):
+records:
 
-- Flat timing. Read by start and end on top-route-08 and port-route-18, its
-  misses fall into four classes: `out_ready` and `in_sop` paths, which flat
-  timing reads about 27 ps worse than the partition alone (the derate over
-  the top's clock insertion ahead of each partition, and views written
-  without the derate); hold buffers on the `pn_rsp_*` and `cfg_*` inputs
-  (up to 124 ps at SS) on band paths that met hold by 57 ps or more at FF;
-  and the beat FIFO's read-select copies, clocked two buffers late.
-  Commits a7ea097 and 62f99c4 answer them: one select-copy buffer, a 40 ps
-  minimum input delay on `pn_rsp_*` and the configuration inputs, and flow
-  margins on the frame inputs (20 ps in the partition, 10 ps at the top;
-  sign-off reads the budgets themselves). Neither level has been built and
-  signed off with them yet.
-- One `make signoff` from a clean clone at one commit, its time against
-  6 hours, and release 1.0.
+- Partition setup at `out_ready` (-5.3 ps in make-signoff-03, +2.2 ps in
+  port-route-18): the specification's 590 ps on `out_ready` leaves 252 ps
+  for a buffer tree to about 600 hold enables. Three attempts are listed
+  in `signoff/pending`.
+- Flat timing, in classes (`runs/make-signoff-03.rst`, sections 1 and 7):
+  paths from the frame inputs, which flat timing reads about 27 ps worse
+  than the partition alone; the top's hold at `p*_out_ready`; and the
+  partitions' registers 17 to 39 ps after the top's in flat timing, where
+  the balance read 5.2 ps from the views. Next: take the flow margins on
+  the frame inputs out again (they did not help the partition and took
+  the top's hold room), trace the difference between the views' mean
+  arrival and flat timing, and give the `out_ready` lanes time from the
+  clock within the port skew limit.
+- One `make signoff` that passes from a clean clone at one commit, and
+  release 1.0. make-signoff-03 ran its sign-off runs within 4 hours; its
+  remaining own checks had not finished when its record was written.
 
 Earlier status sections are kept in `runs/history.rst`.
 
@@ -98,8 +97,9 @@ both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
 self-test. From a clean clone with an empty HOME, `.ci/run` passed at
-commit 9f0a4ae in 9.5 minutes on this machine; the commit after it changes
-a comment only.
+commit a8cd289 in 21.8 minutes on this machine, beside a sign-off run (9.5
+minutes alone at 9f0a4ae); the commits after it change only `runs/` and
+this file.
 
 ## Make targets
 
