@@ -203,12 +203,16 @@ port-final             7,550 s
 signoff secy_port      2,191 s
 top-final              5,035 s (beside the partition's sign-off)
 signoff secy_top       1,589 s
-check-targets          2 s, passed
+check-targets          2 s, passed (18 of 18)
 flat-sta               failed (section 7)
 =====================  ==========
 
+``check-targets`` read utilization 54.90% (target 54% within 2.28),
+SLVT 16.22% in the partition and 16.71% at the top (at most 32%), and both
+channels 5.46 um (at most 10 um).
+
 ``make signoff`` started at 02:02 UTC; the two sign-off runs had ended by
-06:00 UTC. Its own checks after flat timing (``check-ir``, ``scan-shift``,
+05:59 UTC. Its own checks after flat timing (``check-ir``, ``scan-shift``,
 ``xsim``, ``handoff``) were still running when this record was written, so
 their outcome in this run is not known. A clean-clone ``.ci/run`` with an
 empty HOME passed at a8cd289 in 1,310 s beside it.
