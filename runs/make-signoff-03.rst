@@ -190,8 +190,14 @@ worst. The frame inputs are not: the partition's own setup at
 partitions' registers also lie 17 to 39 ps after the top's in flat
 timing at SS, where the trim read 5.2 ps from the views' mean arrivals,
 so the select copies, one buffer late, still come up to 67.6 ps after the
-flat mean. That difference between the views' mean and flat timing's is
-not traced yet.
+flat mean. Read at the first buffer inside each partition in a flat
+session at SS (midway between late and early), the clock reaches
+``u_port0`` at 292.5 ps, ``u_port1`` at 299.8, ``u_port2`` at 308.0 and
+``u_port3`` at 313.7 ps: a 21 ps gradient along the trunk that the trim,
+reading the global route's estimate, saw as -5.2, +0.1, +1.9 and -3.1 ps
+from the top's registers. The detailed route made the trunk to the far
+partitions slower than estimated, and nothing trims the balance again
+on the routed top.
 
 8. Times and what did not finish
 ================================
@@ -232,8 +238,9 @@ top-route-08 (abd3449) both did. What the run settles:
   flat mean, since the partitions came out late against the top in flat
   timing.
 
-Next: take the flow margins out again (both levels), trace why the views'
-mean arrival and flat timing disagree by up to 34 ps at ``u_port3``, and
+Next: take the flow margins out again (both levels), trim the partition
+balance once more in the top's route ECO on extracted parasitics (by
+threshold flavour, as after global routing, so that no wire changes), and
 give the ``out_ready`` lanes their time from the clock inside the port
 skew limit, or restructure the buffer tree of ``out_ready`` in the
 partition.

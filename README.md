@@ -71,9 +71,10 @@ records:
   partitions' registers 17 to 39 ps after the top's in flat timing, where
   the balance read 5.2 ps from the views. Next: take the flow margins on
   the frame inputs out again (they did not help the partition and took
-  the top's hold room), trace the difference between the views' mean
-  arrival and flat timing, and give the `out_ready` lanes time from the
-  clock within the port skew limit.
+  the top's hold room), trim the balance again in the top's route ECO (the
+  routed trunk reaches `u_port3` 21 ps after `u_port0` in flat timing,
+  where the global-route trim read them level), and give the `out_ready`
+  lanes time from the clock within the port skew limit.
 - One `make signoff` that passes from a clean clone at one commit, and
   release 1.0. make-signoff-03 ran its sign-off runs within 4 hours; its
   remaining own checks had not finished when its record was written.
