@@ -210,17 +210,26 @@ signoff secy_port      2,191 s
 top-final              5,035 s (beside the partition's sign-off)
 signoff secy_top       1,589 s
 check-targets          2 s, passed (18 of 18)
-flat-sta               failed (section 7)
+flat-sta               1,157 s, failed (section 7)
+check-ir               0 s, passed (6 of 6)
+scan-shift             130 s, passed
+xsim                   56 s, passed
 =====================  ==========
 
 ``check-targets`` read utilization 54.90% (target 54% within 2.28),
 SLVT 16.22% in the partition and 16.71% at the top (at most 32%), and both
 channels 5.46 um (at most 10 um).
 
+``check-ir`` read 2.632% on VDD and 2.618% on VSS over both levels at 1.25
+times the workload's power (at most 3%), from the partition's 0.352% /
+0.314% and the top's 1.754% / 1.781% at the workload's power.
+``scan-shift`` traced 64 chains (16 in each partition, 905 flip-flops
+long, every ``clk`` and ``pclk`` flip-flop on a chain) and shifted them in
+1,161 cycles; ``xsim`` found every control output known after reset.
+
 ``make signoff`` started at 02:02 UTC; the two sign-off runs had ended by
-05:59 UTC. Its own checks after flat timing (``check-ir``, ``scan-shift``,
-``xsim``, ``handoff``) were still running when this record was written, so
-their outcome in this run is not known. A clean-clone ``.ci/run`` with an
+05:59 UTC and ``xsim`` by 06:25 UTC. Its last step, ``handoff``, was still
+running when this record was written, so its outcome is not known. A clean-clone ``.ci/run`` with an
 empty HOME passed at a8cd289 in 1,310 s beside it.
 
 9. Outcome and next steps
