@@ -33,9 +33,10 @@ made.
   the setup miss on the same database); `secy_top` SIGNOFF FAIL on slack
   (hold -5.9 ps at FF from `p3_out_ready`) and levels. Flat timing: setup
   -21.5 ps, hold -11.8 ps at FF, boundary arrival 67.6 ps; the band-input
-  classes are gone, the `out_ready` class is worse. The partition took
-  2 h 6 min to GDS, the top 1 h 24 min, the two sign-off runs 36 and
-  26 minutes.
+  classes are gone, the `out_ready` class is worse. `check-targets`,
+  `check-ir` (2.632% / 2.618% over both levels), `scan-shift` and `xsim`
+  pass on the run's databases. The partition took 2 h 6 min to GDS, the
+  top 1 h 24 min, the two sign-off runs 36 and 26 minutes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
