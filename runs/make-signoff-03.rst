@@ -125,7 +125,10 @@ signoff`` (2,191 s): **SIGNOFF FAIL, 26 checks passed, failed: slack**.
 The same database signed off at 59d1b1e (a clone of that commit with the
 partition's build folder linked in): **SIGNOFF FAIL, 26 checks passed,
 failed: slack**, only the setup miss above left (69 of 72 slack items
-pass). With the pending row of a8cd289 that run would read OPEN.
+pass). With the pending row of a8cd289, the same database signed off at
+ce42322 reads **SIGNOFF OPEN, 27 checks passed, open: slack**, and the
+top's ``levels`` check then reads OPEN too (``--only levels``), since the
+partition's miss is listed at its own level.
 
 Other figures, the same in both runs: utilization 54.90%, power
 23.61 mW, IR drop 0.352% (2.46 mV), clock-pin slew 37.9 ps, port skew
@@ -214,6 +217,7 @@ flat-sta               1,157 s, failed (section 7)
 check-ir               0 s, passed (6 of 6)
 scan-shift             130 s, passed
 xsim                   56 s, passed
+handoff                701 s, passed
 =====================  ==========
 
 ``check-targets`` read utilization 54.90% (target 54% within 2.28),
@@ -227,9 +231,9 @@ times the workload's power (at most 3%), from the partition's 0.352% /
 long, every ``clk`` and ``pclk`` flip-flop on a chain) and shifted them in
 1,161 cycles; ``xsim`` found every control output known after reset.
 
-``make signoff`` started at 02:02 UTC; the two sign-off runs had ended by
-05:59 UTC and ``xsim`` by 06:25 UTC. Its last step, ``handoff``, was still
-running when this record was written, so its outcome is not known. A clean-clone ``.ci/run`` with an
+``make signoff`` started at 02:02 UTC and ended at 06:33 UTC (4 h 30 min)
+with exit status 1, from the two sign-off runs and flat timing.
+``handoff`` wrote and checked both levels' views with their manifests. A clean-clone ``.ci/run`` with an
 empty HOME passed at a8cd289 in 1,310 s beside it.
 
 9. Outcome and next steps

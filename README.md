@@ -35,8 +35,11 @@ made.
   -21.5 ps, hold -11.8 ps at FF, boundary arrival 67.6 ps; the band-input
   classes are gone, the `out_ready` class is worse. `check-targets`,
   `check-ir` (2.632% / 2.618% over both levels), `scan-shift` and `xsim`
-  pass on the run's databases. The partition took 2 h 6 min to GDS, the
-  top 1 h 24 min, the two sign-off runs 36 and 26 minutes.
+  and `handoff` pass on the run's databases. The whole command took
+  4 h 30 min: the partition 2 h 6 min to GDS, the top 1 h 24 min beside
+  the partition's sign-off (36 min), the top's sign-off 26 min, the own
+  checks 34 min. With the pending rows of the head, the partition's
+  database reads SIGNOFF OPEN (open: slack).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -56,7 +59,7 @@ made.
 | flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
 | flat timing, head of main | same | setup -21.5 ps at SS, hold -11.8 ps at FF; boundary arrival 67.6 ps; every driver annotated | make-signoff-03, `make -j4 flat-sta` | 62f99c4 |
 | detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
-| `make signoff` time | within 6 hours | one command from a clean clone: both levels to GDS and both sign-off runs in 3 h 57 min (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, then the top's sign-off 26 min); the own checks after them had not all finished at the record | make-signoff-03 | 62f99c4 |
+| `make signoff` time | within 6 hours | 4 h 30 min, one command from a clean clone (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, the top's sign-off 26 min, own checks 34 min) | make-signoff-03 | 62f99c4 |
 | SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
 
 What is open, with its figure and cause in `signoff/pending` and the run
@@ -77,8 +80,8 @@ records:
   where the global-route trim read them level), and give the `out_ready`
   lanes time from the clock within the port skew limit.
 - One `make signoff` that passes from a clean clone at one commit, and
-  release 1.0. make-signoff-03 ran its sign-off runs within 4 hours; its
-  remaining own checks had not finished when its record was written.
+  release 1.0. make-signoff-03 ran the whole command in 4 h 30 min, within
+  the 6 hours.
 
 Earlier status sections are kept in `runs/history.rst`.
 
