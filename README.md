@@ -102,9 +102,8 @@ both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
 self-test. From a clean clone with an empty HOME, `.ci/run` passed at
-commit a8cd289 in 21.8 minutes on this machine, beside a sign-off run (9.5
-minutes alone at 9f0a4ae); the commits after it change only `runs/` and
-this file.
+commit cfa83e2 in 11.6 minutes on this machine; the commit after it changes
+only this file.
 
 ## Make targets
 
