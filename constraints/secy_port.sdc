@@ -129,31 +129,15 @@ proc output_budget {budget ports} {
     set_output_delay {*}$outside -min 0 $ports
 }
 
-# Implementation margin on the frame inputs (flow only, FLOW_INPUT_MARGIN in
-# ps): flat timing of both levels reads a path from a top port about 27 ps
-# worse than the partition alone, because the derate spreads the top's
-# clock insertion ahead of the partition (about 270 ps at SS) between the
-# budget's reference register and the capturing one, and a path from a port
-# gets no reconvergence credit for it. The top's wire allowance returns
-# some of it. In run top-route-08's flat timing, out_ready missed setup by
-# 10.0 ps at the output register lanes (the partition alone +2.2 ps) and
-# in_sop by 4.8 ps at the beat FIFO's occupancy. The flow closes these
-# inputs inside their budgets by this margin. Sign-off and the timing views
-# read the budgets themselves.
-set input_margin 0
-if {[info exists ::env(FLOW_INPUT_MARGIN)] && $sdc_mode ne "shift"} {
-    set input_margin $::env(FLOW_INPUT_MARGIN)
-}
-
 # Packet input, west edge
 set packet_budget [port_budget [expr {410 + $top_wire}]]
-input_budget [expr {$packet_budget + $input_margin}] [get_ports {in_valid in_sop in_eop in_data[*] in_bytes[*]}]
+input_budget $packet_budget [get_ports {in_valid in_sop in_eop in_data[*] in_bytes[*]}]
 output_budget $packet_budget [get_ports in_ready]
 
 # Cipher output, east edge
 set cipher_budget [port_budget [expr {590 + $top_wire}]]
 output_budget $cipher_budget [get_ports {out_valid out_sop out_eop out_bypass out_data[*] out_bytes[*] out_sa[*] out_pn[*] out_offset[*]}]
-input_budget [expr {$cipher_budget + $input_margin}] [get_ports out_ready]
+input_budget $cipher_budget [get_ports out_ready]
 
 # PN store, configuration and MBIST, north edge. These ports join registers
 # of the partition and of the top's PN band in one cycle. The top takes 60%

@@ -134,22 +134,8 @@ proc output_budget {clock budget ports} {
 # Clock clk: packet input, west edge
 # ----------------------------------------------------------------------------
 
-# Implementation margin on the frame inputs (flow only, FLOW_INPUT_MARGIN in
-# ps): the partition's timing view is written without the derate
-# (write_timing_model gives the same model with and without
-# set_timing_derate), so the top reads the partition's part of these paths,
-# about 200 ps at SS after out_ready, some 10 ps short. In run
-# top-route-08 flat timing missed setup by 10.0 ps from p2_out_ready and by
-# 4.8 ps from p2_in_sop while the top's sign-off met. The flow closes the
-# top's part of these paths this many ps inside their budgets. Sign-off
-# reads the budgets themselves.
-set input_margin 0
-if {[info exists ::env(FLOW_INPUT_MARGIN)] && $sdc_mode ne "shift"} {
-    set input_margin $::env(FLOW_INPUT_MARGIN)
-}
-
 set packet_budget [port_budget 410 $clk_period]
-input_budget $at_clk [expr {$packet_budget + $input_margin}] [get_ports {p*_in_valid p*_in_sop p*_in_eop p*_in_data[*] p*_in_bytes[*]}]
+input_budget $at_clk $packet_budget [get_ports {p*_in_valid p*_in_sop p*_in_eop p*_in_data[*] p*_in_bytes[*]}]
 output_budget $at_clk $packet_budget [get_ports p*_in_ready]
 
 # ----------------------------------------------------------------------------
@@ -158,7 +144,7 @@ output_budget $at_clk $packet_budget [get_ports p*_in_ready]
 
 set cipher_budget [port_budget 590 $clk_period]
 output_budget $at_clk $cipher_budget [get_ports {p*_out_valid p*_out_sop p*_out_eop p*_out_bypass p*_out_data[*] p*_out_bytes[*] p*_out_sa[*] p*_out_pn[*] p*_out_offset[*]}]
-input_budget $at_clk [expr {$cipher_budget + $input_margin}] [get_ports p*_out_ready]
+input_budget $at_clk $cipher_budget [get_ports p*_out_ready]
 
 # ----------------------------------------------------------------------------
 # Clock clk: scan and test, east edge

@@ -221,7 +221,11 @@ before their lookups finish included. It is kept as follows:
   stalled, taken from registered copies of ``out_ready`` and ``out_valid``,
 - ``W`` falls by one more for each frame whose reserve is released, once its
   tag length (0 for bypass, 8 without SCI, 16 with SCI) and its last byte
-  count show that no extra beat follows.
+  count show that no extra beat follows,
+- a release is dropped when a beat of a later frame, or a later beat of the
+  same frame, met its floor (``W`` at or below 11 or 2 when it was taken)
+  before the release or in the same cycle, because the floor has then
+  absorbed the reserve.
 
 A new frame is admitted at the next edge when ``W`` is at most 18. When a beat
 is taken in the same cycle the limit is 17 after the last beat of a longer
@@ -1314,14 +1318,10 @@ partition (about 270 ps at SS) between the budget's reference register and
 the capturing one, and a path from a port gets no reconvergence credit for
 it, while the top's 40 ps allowance returns some of it. The partition's
 timing view is also written without the derate, so the top reads the
-partition's share of a path some 5% short. In run top-route-08 flat timing
-missed setup by 10.0 ps from ``p2_out_ready`` and by 4.8 ps from
-``p2_in_sop``. The implementation flows therefore close the frame inputs
-(``in_*`` and ``out_ready``) inside their budgets: the partition's by 20 ps and
-the top's by 10 ps (``FLOW_INPUT_MARGIN``). Sign-off, the timing views and
-flat timing read the budgets above. The configuration inputs are registered in the
-partition before any decode, so they end at flip-flops (+224 ps of slack in
-run port-place-02).
+partition's share of a path some 5% short. Both levels implement and sign
+off the frame inputs (``in_*`` and ``out_ready``) at the budgets above.
+The configuration inputs are registered in the partition before any decode,
+so they end at flip-flops (+224 ps of slack in run port-place-02).
 
 The partition's timing view holds its setup and hold arcs as single values,
 taken with ideal drivers at its pins, so they hold only for a sharp input

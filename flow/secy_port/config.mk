@@ -110,10 +110,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_KEEP_INPUTS       = out_ready
-# The flow closes the frame inputs this many ps inside their budgets, for
-# the derate that flat timing adds over the top's clock insertion
-# (secy_port.sdc). Sign-off and the timing views read the budgets.
-export FLOW_INPUT_MARGIN      = 20
 # Each SRAM's clock buffer stands 4.5 um west of its clock pin, beside the
 # first M5 strap pair west of the halo, whose vias reach the rails: at the
 # halfway point it drew its current along the rails from that pair and

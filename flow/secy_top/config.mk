@@ -26,10 +26,6 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(PORT_ONLY_FIL
     $(PROJECT_ROOT)/designs/secy_top.json)))
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/secy_top.sdc
 export FREE_TEST_PINS = 1
-# The flow closes the top's part of the frame input paths this many ps
-# inside their budgets, for the derate that the partition's timing view
-# leaves out (secy_top.sdc). Sign-off reads the budgets themselves.
-export FLOW_INPUT_MARGIN = 10
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(PORT_VIEWS)/secy_port.lef

@@ -302,6 +302,17 @@ module secy_beat_fifo #(
   assign result_release   = result_valid & result_end_known & (result_class != 2'd0) &
                             ~extra_beat(result_class, result_code);
 
+  // A floor of the schedule (below) that binds absorbs the reserve of every
+  // frame already in flight: those beats load before the floor in any case.
+  // Their releases are dropped, or the schedule would lose the beat twice.
+  logic [SLOTS-1:0] absorbed;
+  logic             floor_bound;
+  logic             end_release_kept;
+  logic             result_release_kept;
+
+  assign end_release_kept    = end_release & ~absorbed[beat_slot] & ~floor_bound;
+  assign result_release_kept = result_release & ~absorbed[result_slot] & ~floor_bound;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -322,6 +333,16 @@ module secy_beat_fifo #(
     end
 
     always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        absorbed[s] <= 1'b0;
+      end else if (take && take_sop && alloc_pointer[SLOT_BITS-1:0] == SLOT_BITS'(s)) begin
+        absorbed[s] <= 1'b0;
+      end else if (floor_bound) begin
+        absorbed[s] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (end_event && beat_slot == SLOT_BITS'(s)) begin
         end_class[s] <= beat_class;
       end
@@ -335,7 +356,7 @@ module secy_beat_fifo #(
     if (!rst_sync_n) begin
       release_count <= '0;
     end else begin
-      release_count <= {1'b0, end_release} + {1'b0, result_release};
+      release_count <= {1'b0, end_release_kept} + {1'b0, result_release_kept};
     end
   end
 
@@ -360,6 +381,10 @@ module secy_beat_fifo #(
   // beat no earlier than LOOKUP_CYCLES edges, with one beat of reserve
   assign schedule_end   = ((schedule_base < 6'd2) ? 6'd2 : schedule_base) + 6'd1;
   assign schedule_start = ((schedule_base < 6'(LOOKUP_CYCLES)) ? 6'(LOOKUP_CYCLES) : schedule_base) + 6'd2;
+
+  // A floor binds when it is at or above the base, so that a beat released
+  // from the frames before it would not move the schedule
+  assign floor_bound = take & (take_sop ? (schedule_base <= 6'(LOOKUP_CYCLES)) : (schedule_base <= 6'd2));
 
   always_comb begin
     if (take) begin
