@@ -124,9 +124,9 @@ Every frame starts with a beat that has ``in_sop`` set and ends with a beat
 that has ``in_eop`` set, and a one-beat frame has both. ``in_bytes`` counts the
 valid bytes of the last beat, from 1 to 64 (binary 1000000 for 64), and the
 valid bytes are the lowest. Every other beat is taken as 64 bytes whatever
-``in_bytes`` holds. Byte 0 is the first byte on the wire. A frame must hold at
-least its 18-byte header in its first beat. A beat with ``in_sop`` inside an
-open frame is not allowed.
+``in_bytes`` holds. Byte 0 is the first byte on the wire. Frames arrive
+without FCS and can be of any length from 18 bytes. A beat with ``in_sop``
+inside an open frame is not allowed.
 
 ``in_ready`` falls while the beat FIFO (14 entries) is full and while the
 core is in reset. Before a new frame it also falls when admitting the frame
@@ -233,9 +233,9 @@ bypass traffic at full rate.
 -------
 
 The registers of port ``p`` lie in a 4 KB window, at APB address
-``0x8000 + 0x1000 p`` plus the offset below. Offsets that are not listed read
-0 and ignore writes, and are still answered on ``cfg_rvalid`` without error.
-Rule registers of rules ``r`` at or above ``RULES`` are not mapped.
+``0x8000 + 0x1000 p`` plus the offset below. Offsets that are not listed,
+the rule registers of rules at or above ``RULES`` among them, read 0 and
+ignore writes, and are answered on ``cfg_rvalid`` without error.
 
 ================  ===================  =============  ==============================
 Offset            Register             Access         Reset
@@ -348,7 +348,8 @@ depends on its target, as listed below.
 Target                           Outcome
 ===============================  ==========================================================
 ``pclk`` register                Completes without a wait state.
-Core register, core running      Wait states until the bridge's acknowledge returns.
+Core register, core running      Wait states until the bridge's acknowledge returns, at
+                                 most 11.
 Core register, core in reset     Completes at once with ``pslverr`` 1, write ignored, read 0.
 Core register, MBIST running     Wait states until the run ends, then as above.
 Unmapped address                 Completes without a wait state, ``pslverr`` 1, write
@@ -360,7 +361,8 @@ The core counts as in reset from the time its synchronized reset is asserted
 until ``pclk`` has seen it released. After each core access, each error and
 the release of ``presetn`` the bridge waits 4 ``pclk`` cycles and for the
 core's busy flag to clear before it starts the next core access, so a core
-access that closely follows another has more wait states.
+access that closely follows another has more wait states. The most are taken
+by the first core access after the release of ``presetn``.
 
 7.2 Map
 -------
@@ -403,7 +405,8 @@ THRESH_HI        31:0     thresh_hi    Threshold bits 63 to 32
 EVENT_CLEAR      7:0      clear        Writing 1 to bit b clears pending[b] and
                                        overflow[b]
 EVENT_OVERFLOW   7:0      overflow     A further event hit bank b while pending
-EVENT_SA[b]      9:0      sa           SA of the first event of bank b
+EVENT_SA[b]      9:0      sa           SA of the first event of bank b, kept after
+                                       ``EVENT_CLEAR`` until the bank's next event
 EVENT_SA[b]      31       pending      Event of bank b pending
 PN_LO[s]         31:0     pn_lo        Next PN of SA s, bits 31 to 0
 PN_HI[s]         31:0     pn_hi        Next PN of SA s, bits 63 to 32
@@ -504,7 +507,8 @@ Bits     Field                  Value
 
 The data registers, their fields and their reset values are listed below.
 Every register is loaded in Capture-DR. Only the MBIST command register is
-changed by Update-DR.
+changed by Update-DR. The command register is loaded at the rising edge of
+``tck`` that leaves Update-DR.
 
 ==============  =====  ========  ==================================================  ==================
 Register        Bits   Field     Content                                             Reset
@@ -528,12 +532,12 @@ bits change only while ``done`` is low, so a capture never sees them change.
 the TAP reports the last run.
 
 The rising edge of the command, seen in ``clk`` through a two-stage
-synchronizer, starts a run. It clears ``done`` and sets ``busy``. The fail
-bits are cleared when the drain ends (Specification, section 6.2). At the end
-of the run ``done`` is set, ``busy`` cleared and the fail bits loaded, and they
-are held until the next run or ``rst_n``. A new run needs the command cleared
-and set again, and a command still set when ``rst_n`` is released starts no
-run.
+synchronizer, starts a run. It clears ``done`` and sets ``busy``. A rising
+edge of the command during a run is ignored. The fail bits are cleared when
+the drain ends (Specification, section 6.2). At the end of the run ``done`` is
+set, ``busy`` cleared and the fail bits loaded, and they are held until the
+next run or ``rst_n``. A new run needs the command cleared and set again, and
+a command still set when ``rst_n`` is released starts no run.
 
 10.4 SRAM numbering
 -------------------
@@ -606,17 +610,17 @@ Step  Action               ``tms``      ``tdi``          ``tdo``                
 21    Update the DR        10           xx               xx                          Run-Test/Idle
 ====  ===================  ===========  ===============  ==========================  =================
 
-The run starts at the Update-DR of step 8. Step 14 shows a run in which
-every SRAM passes. If ``done`` reads 0 there, a tester repeats steps 13 to 15
-until it reads 1. The wait of step 9 covers a
-run on an idle block. The start command takes 3 ``clk`` cycles to reach the
-controller, the drain lasts at least 128 cycles, March C- makes 1,280
-accesses to each SRAM (128 + 4 x 256 + 128), and the end of the run takes a
-few cycles more, about 1,420 ``clk`` cycles (1.29 us) in all. ``done`` then
-passes two ``tck`` synchronizer stages. The 64 ``tck`` cycles of step 9 last
-2.56 us at 25 MHz. Under traffic the drain lasts until every port is idle
-(section 11), so the run can take longer. Steps 16 to 21 clear the command,
-which a second run needs. Step 1 clears it as well.
+The run starts at the Update-DR of step 8. Step 14 shows a run in which every
+SRAM passes. If ``done`` reads 0 there, a tester repeats steps 13 to 15 until
+it reads 1. The wait of step 9 covers a run on an idle block. The start
+command takes 3 ``clk`` cycles from the rising edge of ``tck`` that leaves
+Update-DR to reach the controller, the drain lasts at least 128 cycles, March
+C- makes 1,280 accesses to each SRAM (128 + 4 x 256 + 128), and the end of the
+run takes a few cycles more, about 1,420 ``clk`` cycles (1.29 us) in all.
+``done`` then passes two ``tck`` synchronizer stages. The 64 ``tck`` cycles of
+step 9 last 2.56 us at 25 MHz. Under traffic the drain lasts until every port
+is idle (section 11), so the run can take longer. Steps 16 to 21 clear the
+command, which a second run needs. Step 1 clears it as well.
 
 After a run every SRAM word is zero, so the SC tables and the PN store must be
 reloaded before traffic resumes (Specification, section 6.2).
@@ -664,15 +668,16 @@ every case.
      - While asserted
      - After release
    * - ``rst_n``
-     - Partitions, PN store control, events, MBIST controller and the core side of
-       the bridge are reset. ``in_ready``, ``pn_req_ready`` and ``cfg_ready`` are
-       low and ``out_valid`` is low, so a frame whose output was under way ends
-       without ``out_eop``. Frames in flight are lost. Rule enables, counters,
-       threshold, pending and overflow bits, ``EVENT_SA``, the PN and threshold
-       capture registers and the MBIST status are cleared. A run in progress is
-       aborted. SRAM contents, rule fields, staging registers and the SC table
-       capture registers keep their values. APB accesses to core registers
-       complete with ``pslverr``. ``pclk`` registers answer normally.
+     - Partitions, PN store control, events, MBIST controller and the core side of the
+       bridge are reset. ``in_ready``, ``pn_req_ready`` and ``cfg_ready`` are low and
+       ``out_valid`` is low, so a frame whose output was under way ends without
+       ``out_eop``. Frames in flight are lost. A fetch cut by the reset may have
+       advanced its SA's word, so its PN can be skipped. A PN that left with a frame
+       is never issued again. Rule enables, counters, threshold, pending and overflow
+       bits, ``EVENT_SA``, the PN and threshold capture registers and the MBIST status
+       are cleared. A run in progress is aborted. SRAM contents, rule fields, staging
+       registers and the SC table capture registers keep their values. APB accesses to
+       core registers complete with ``pslverr``. ``pclk`` registers answer normally.
      - ``in_ready`` rises within four ``clk`` cycles after ``rst_n`` is sampled
        high. Beats are accepted and dropped until one arrives with ``in_sop``, so a
        beat with ``in_sop`` in the first cycle of ``in_ready`` starts a frame.
@@ -685,13 +690,13 @@ every case.
        frames with its configuration and keeps its pending events. A core write cut
        short by the reset is carried out completely or not at all, and which of the
        two is free.
-     - ``IRQ_STATUS`` shows the core's pending bits again within four ``pclk``
-       cycles. The APB side leaves reset two ``pclk`` edges after ``presetn``
-       rises. A ``pclk`` register access whose setup phase is sampled in the
-       first cycle after that completes without a wait state. One whose setup
-       phase falls in the two edges before is taken up when the reset ends and
-       completes normally after one wait state. A first core access waits at least 4 ``pclk`` cycles and until a cut-short
-       access has finished in the core, then completes normally.
+     - ``IRQ_STATUS`` shows the core's pending bits again within four ``pclk`` cycles.
+       The APB side leaves reset two ``pclk`` edges after ``presetn`` rises. A
+       ``pclk`` register access whose setup phase is sampled in the first cycle after
+       that completes without a wait state. One whose setup phase is sampled at the
+       first or second edge after ``presetn`` rises completes normally at the fourth
+       edge. A first core access waits at least 4 ``pclk`` cycles and until a
+       cut-short access has finished in the core, then completes normally.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected and the MBIST command
        is cleared, with ``tck`` running or stopped. A run in progress completes

@@ -228,14 +228,16 @@ is taken in the same cycle the limit is 17 after the last beat of a longer
 frame and 16 after a one-beat frame, because that beat is still to be
 counted.
 
-The prediction assumes ``out_ready`` stays high, so a cipher-side stall adds
-its own length to the latency. ``bist_hold`` stops new frames only. With
+The prediction assumes ``out_ready`` stays high. A frame's bound grows by
+every stalled output cycle from two cycles before its first beat is accepted
+until its first beat leaves. ``bist_hold`` stops new frames only. With
 ``out_ready`` high and no bank conflicts, every frame meets the 18-cycle bound
-and the port sends one output beat in every cycle for back-to-back frames of
-any single length from 64 to 1,518 bytes, protected or bypass. This includes
-64-byte bypass frames (one beat each) and 128-byte frames with SCI (two beats
-in, three out). The beat FIFO holds 14 entries, and a depth of 13 is the
-least that keeps every one of these cases at full rate.
+and the port sends one output beat in every cycle from the first output beat
+of the first frame, for back-to-back frames of any single length from 64 to
+1,518 bytes, protected or bypass. This includes 64-byte bypass frames (one
+beat each) and 128-byte frames with SCI (two beats in, three out). The beat
+FIFO holds 14 entries, and a depth of 13 is the least that keeps every one of
+these cases at full rate.
 
 The release of the reserve matters most for short frames. Without it a
 64-byte bypass frame would hold two beats of reserve for one beat of output,
@@ -586,6 +588,8 @@ pclk   5 ns (200 MHz)      APB slave, interrupt status and enable, ``irq``
 tck    40 ns (25 MHz)      TAP controller and its data registers
 =====  ==================  ============================================================
 
+``pclk`` and ``tck`` may also run slower than listed, in any phase relation.
+
 ``clk`` enters at the west edge beside the PN band. The top's tree serves the
 band's registers and the ``clk`` pin of each partition, at the middle of the
 partition's north edge. Each partition has its own tree, and its insertion
@@ -721,8 +725,10 @@ and its busy flag needs two ``pclk`` edges to arrive. The bridge therefore
 waits 4 ``pclk`` cycles and for the synchronized busy flag to fall after each
 completion, each error and the release of ``presetn``, before it raises the
 next request. The MBIST fail bits are cleared when the drain ends, at least
-128 ``clk`` cycles after the start command and so more than two ``tck``
-periods after the TAP last saw ``done`` high.
+128 ``clk`` cycles after the start command. A status capture after the start
+command needs an instruction scan, which lasts longer than the two
+synchronizer stages that bring the fall of ``done`` to the TAP, so no capture
+sees the fail bits change.
 
 The constraints bound every path between two clocks to one ``clk`` period
 and check no hold on it. A held bus therefore settles long before its
