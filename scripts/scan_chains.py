@@ -796,7 +796,8 @@ class Checker:
 
             last = flops[-1]
             if self.is_first_stage(last["name"]):
-                self.fail(f"{label}: ends on synchronizer first stage {last['name']}")
+                chain["end_problem"] = f"{label}: ends on synchronizer first stage {last['name']}"
+                self.fail(chain["end_problem"])
 
             levels = []
             for element in flops:
@@ -1000,7 +1001,7 @@ def sync_instances(rtl_files, modules):
     return names
 
 
-def main():
+def options(argv=None):
     parser = argparse.ArgumentParser(description="Trace and check the scan chains.")
     parser.add_argument("--top", help="top netlist; without it the partition is checked alone")
     parser.add_argument("--partition", required=True, help="partition netlist")
@@ -1019,21 +1020,30 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--json", help="traced chains written here")
-    args = parser.parse_args()
+    return parser.parse_args(argv)
+
+
+def read_library(args):
+    """Cell and macro models, and the synchronizer instances named in the RTL."""
+    library = Library()
+    cell_files = sorted(glob.glob(os.path.join(args.cells, "asap7sc7p5t_*.v")))
+    cell_files.append(os.path.join(args.cells, "empty.v"))
+    if len(cell_files) < 2:
+        raise NetlistError(f"no cell models in {args.cells}")
+    for path in cell_files + list(args.macros):
+        library.read(path)
+    args.sync_instances = sync_instances(args.rtl, args.sync_modules)
+    if not args.sync_instances:
+        raise NetlistError("no synchronizer instances found in the RTL")
+    return library
+
+
+def main():
+    args = options()
 
     started = time.time()
     try:
-        library = Library()
-        cell_files = sorted(glob.glob(os.path.join(args.cells, "asap7sc7p5t_*.v")))
-        cell_files.append(os.path.join(args.cells, "empty.v"))
-        if len(cell_files) < 2:
-            raise NetlistError(f"no cell models in {args.cells}")
-        for path in cell_files + list(args.macros):
-            library.read(path)
-        args.sync_instances = sync_instances(args.rtl, args.sync_modules)
-        if not args.sync_instances:
-            raise NetlistError("no synchronizer instances found in the RTL")
-
+        library = read_library(args)
         modules = read_netlist(args.partition)
         if args.partition_module not in modules:
             raise NetlistError(f"{args.partition} holds no module {args.partition_module}")
