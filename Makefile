@@ -98,23 +98,32 @@ place: port-place
 # ============================================================================
 
 .PHONY: check-floorplan check-floorplan-selftest
-check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(PORT_PLACED) $(PORT_CONFIG)
+# The scan checks read the top's flip-flop count from its synthesized netlist.
+TOP_SYNTHESIS = $(TOP_RESULT)/1_2_yosys.v
+
+check-floorplan: top-synth
+	openroad -python -exit scripts/check_floorplan.py $(PORT_PLACED) $(PORT_CONFIG) \
+	    $(TOP_SYNTHESIS) $(TOP_CONFIG)
 
 # The check must fail on a copy of the placed partition with one SRAM moved
-# off its grid, one cell's supply pin left open and routing up to M7.
+# off its grid, one cell's supply pin left open, routing up to M7, a
+# synchronizer first stage at the end of its chain, 60 flip-flops moved from
+# one whole chain to another, and the short segment cut after two flip-flops,
+# which leaves the rest on no chain.
 SELFTEST = $(PORT_WORK)/selftest
 
-check-floorplan-selftest:
+check-floorplan-selftest: top-synth
 	mkdir -p $(SELFTEST)
-	openroad -python -exit scripts/floorplan_faults.py $(PORT_PLACED) $(SELFTEST)/faulty.odb
+	openroad -python -exit scripts/floorplan_faults.py $(PORT_PLACED) \
+	    $(PORT_RESULT)/scan_chains.txt $(SELFTEST)/faulty.odb
 	sed 's/^export MAX_ROUTING_LAYER *= *M6/export MAX_ROUTING_LAYER = M7/' \
 	    $(PORT_CONFIG) > $(SELFTEST)/config.mk
 	if openroad -python -exit scripts/check_floorplan.py $(SELFTEST)/faulty.odb \
-	        $(SELFTEST)/config.mk > $(SELFTEST)/check.log 2>&1; then \
+	        $(SELFTEST)/config.mk $(TOP_SYNTHESIS) $(TOP_CONFIG) > $(SELFTEST)/check.log 2>&1; then \
 	    echo "check_floorplan passed a faulty partition"; exit 1; \
 	fi
-	for fault in 'macro placement' 'supply connections' 'power grid VDD' 'routing layers'; do \
+	for fault in 'macro placement' 'supply connections' 'power grid VDD' 'routing layers' \
+	        'scan chain ends' 'scan chain length' 'scan segment' 'scan trace'; do \
 	    grep "^FAIL $$fault" $(SELFTEST)/check.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
 	done
 
