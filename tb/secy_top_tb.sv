@@ -482,6 +482,7 @@ module secy_top_tb;
   class apb_request;
     int          kind;
     logic [15:0] address;
+    logic [1:0]  byte_offset;
     logic [31:0] data;
     string       what;
     int          port;
@@ -506,38 +507,40 @@ module secy_top_tb;
     logic [63:0] low;
     logic [63:0] pn;
     int          slack;
+    logic [15:0] location;
+    location = request.address | 16'(request.byte_offset);
     if ((request.address < 16'h0100) && (request.waited > pclk_waits_allowed))
-      fail($sformatf("APB access to pclk register %04h took %0d wait states", request.address, request.waited));
+      fail($sformatf("APB access to pclk register %04h took %0d wait states", location, request.waited));
     case (request.kind)
       APB_WRITE, APB_ENABLE: begin
         if (request.error)
-          fail($sformatf("APB write of %04h answered with pslverr", request.address));
+          fail($sformatf("APB write of %04h answered with pslverr", location));
       end
       APB_CHECK: begin
         if (request.error)
-          fail($sformatf("APB read of %04h%s answered with pslverr", request.address, request.what));
+          fail($sformatf("APB read of %04h%s answered with pslverr", location, request.what));
         model.read_expect(request.address, value, mask);
         if ((request.rdata & mask) != (value & mask))
-          fail($sformatf("register %04h%s read %08h, expected %08h (mask %08h)", request.address, request.what,
+          fail($sformatf("register %04h%s read %08h, expected %08h (mask %08h)", location, request.what,
                          request.rdata, value, mask));
       end
       APB_ERROR_READ, APB_ERROR_WRITE: begin
         if ((request.kind == APB_ERROR_READ) && (request.rdata != '0))
-          fail($sformatf("APB read of unmapped %04h returned %08h", request.address, request.rdata));
+          fail($sformatf("APB read of unmapped %04h returned %08h", location, request.rdata));
         if (request.waited != 0)
-          fail($sformatf("APB access to unmapped %04h took %0d wait states", request.address, request.waited));
+          fail($sformatf("APB access to unmapped %04h took %0d wait states", location, request.waited));
         if (!request.error)
           fail($sformatf("APB access (write %0d) to unmapped %04h answered without pslverr",
-                         request.kind == APB_ERROR_WRITE, request.address));
+                         request.kind == APB_ERROR_WRITE, location));
       end
       APB_PN_LOW: begin
         if (request.error)
-          fail($sformatf("APB read of %04h answered with pslverr", request.address));
+          fail($sformatf("APB read of %04h answered with pslverr", location));
         pn_low_read = request.rdata;
       end
       APB_PN_HIGH: begin
         if (request.error)
-          fail($sformatf("APB read of %04h answered with pslverr", request.address));
+          fail($sformatf("APB read of %04h answered with pslverr", location));
         pn = {request.rdata, pn_low_read};
         model.pn_expect(request.index, low, slack);
         if ((slack == 0) ? (pn != low) :
@@ -569,7 +572,7 @@ module secy_top_tb;
       psel    = 1'b1;
       penable = 1'b0;
       pwrite  = (request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_ERROR_WRITE);
-      paddr   = request.address;
+      paddr   = request.address | 16'(request.byte_offset);
       pwdata  = request.data;
       @(posedge pclk);
       #(HOLD_NS);
@@ -2097,6 +2100,117 @@ module secy_top_tb;
     wait_quiet();
     env.check_counters();
     env.check_flow_pns();
+    byte_offsets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core registers at every byte offset, since paddr[1:0] are ignored
+  // --------------------------------------------------------------------------
+  function automatic void write_at(logic [15:0] address, int byte_offset, logic [31:0] data);
+    apb_request request;
+    request             = env.apb_post(APB_WRITE, address, data);
+    request.byte_offset = 2'(byte_offset);
+  endfunction
+
+  function automatic void check_at(logic [15:0] address, int byte_offset, string name);
+    apb_request request;
+    request             = env.apb_post(APB_CHECK, address, '0, $sformatf(" (%s)", name));
+    request.byte_offset = 2'(byte_offset);
+  endfunction
+
+  task automatic byte_offsets();
+    logic [63:0] value;
+    logic [63:0] base;
+    logic [63:0] sci;
+    logic [63:0] word;
+    logic [31:0] fields[5];
+    apb_request  request;
+    rule_t       rule;
+    int          sa;
+    int          sc;
+
+    // Threshold, staged and captured
+    for (int k = 0; k < 4; k++) begin
+      value = random_long();
+      write_at(ADDR_THRESH_LO, k, value[31:0]);
+      write_at(ADDR_THRESH_HI, k, value[63:32]);
+      check_at(ADDR_THRESH_LO, k, "THRESH_LO");
+      check_at(ADDR_THRESH_HI, k, "THRESH_HI");
+    end
+
+    // Two SAs of bank 2p meet the threshold on port p, so banks 0, 2, 4 and
+    // 6 each hold a pending event and an overflow. Rules 2 and 3 are
+    // unchanged since the standard tables were loaded.
+    base = 64'h0000_0066_0000_0200;
+    for (int p = 0; p < PORTS; p++) begin
+      env.point_flow(p, 2, 'h200 + 2 * p);
+      env.point_flow(p, 3, 'h210 + 2 * p);
+      env.write_pn('h200 + 2 * p, base - 3);
+      env.write_pn('h210 + 2 * p, base - 3);
+    end
+    env.write_threshold(base);
+    env.reg_write(ADDR_EVENT_CLEAR, 32'hFF);
+    apb_sync();
+    for (int i = 0; i < 5; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        env.send(p, 64, KIND_RULE2);
+        env.send(p, 64, KIND_RULE3);
+      end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      check_at(ADDR_EVENT_OVERFLOW, k, "EVENT_OVERFLOW");
+      check_at(ADDR_EVENT_CLEAR, k, "EVENT_CLEAR");
+    end
+    for (int b = 0; b < BANKS; b++)
+      check_at(ADDR_EVENT_SA + 16'(4 * b), b % 4, $sformatf("EVENT_SA[%0d]", b));
+    for (int k = 0; k < 4; k++) begin
+      write_at(ADDR_EVENT_CLEAR, k, 32'(1) << (2 * k));
+      check_at(ADDR_EVENT_OVERFLOW, (k + 1) % 4, $sformatf("EVENT_OVERFLOW after clearing bank %0d", 2 * k));
+      check_at(ADDR_EVENT_SA + 16'(8 * k), (k + 2) % 4, $sformatf("EVENT_SA[%0d] after its clear", 2 * k));
+    end
+    env.write_threshold('0);
+
+    // PN words of idle SAs
+    for (int k = 0; k < 4; k++) begin
+      sa    = 'h3F0 + k;
+      value = env.fresh_pn(sa);
+      write_at(pn_address(sa), k, value[31:0]);
+      write_at(pn_address(sa) + 16'h4, k, value[63:32]);
+      request             = env.apb_post(APB_PN_LOW, pn_address(sa));
+      request.byte_offset = 2'(k);
+      request             = env.apb_post(APB_PN_HIGH, pn_address(sa) + 16'h4);
+      request.byte_offset = 2'(k);
+      request.index       = sa;
+    end
+
+    // Port k: a disabled rule, an unused SC's words, counters and PORT_INFO
+    for (int k = 0; k < 4; k++) begin
+      rule        = rule_t'({random_long(), random_long()});
+      rule.enable = 1'b0;
+      fields      = '{rule.da[31:0], {16'h0, rule.da[47:32]}, rule_ctrl_word(rule), {17'h0, rule.pcp, rule.vid},
+                      {16'h0, rule.etype}};
+      for (int f = 0; f < 5; f++)
+        write_at(rule_address(k, 6, 12'(4 * f)), k, fields[f]);
+      for (int f = 0; f < 5; f++)
+        check_at(rule_address(k, 6, 12'(4 * f)), k, $sformatf("port %0d rule 6 word %0d", k, f));
+      sc   = 112 + k;
+      sci  = random_long();
+      word = random_long();
+      write_at(port_address(k, OFFSET_SCI + 12'(8 * sc)), k, sci[31:0]);
+      write_at(port_address(k, OFFSET_SCI + 12'(8 * sc + 4)), k, sci[63:32]);
+      write_at(port_address(k, OFFSET_SA + 12'(8 * sc)), k, word[31:0]);
+      write_at(port_address(k, OFFSET_SA + 12'(8 * sc + 4)), k, word[63:32]);
+      check_at(port_address(k, OFFSET_SCI + 12'(8 * sc)), k, "SCI_LO");
+      check_at(port_address(k, OFFSET_SCI + 12'(8 * sc + 4)), k, "SCI_HI");
+      check_at(port_address(k, OFFSET_SA + 12'(8 * sc)), k, "SA_LO");
+      check_at(port_address(k, OFFSET_SA + 12'(8 * sc + 4)), k, "SA_HI");
+      write_at(port_address(k, OFFSET_CNT_PROTECTED), k, 32'h1234);
+      check_at(port_address(k, OFFSET_CNT_PROTECTED), k, "CNT_PROTECTED");
+      check_at(port_address(k, OFFSET_CNT_BYPASS), k, "CNT_BYPASS");
+      check_at(port_address(k, OFFSET_CNT_EXHAUSTED), k, "CNT_EXHAUSTED");
+      check_at(port_address(k, OFFSET_PORT_INFO), k, "PORT_INFO");
+    end
+    apb_sync();
   endtask
 
   // --------------------------------------------------------------------------
