@@ -249,6 +249,11 @@ module secy_top_tb;
   longint    hold_from    = NEVER;
   longint    hold_until   = NEVER;
 
+  // Input gaps at set edges, counted from the first beat accepted after
+  // they are set
+  int        gap_edges    [PORTS][$];
+  longint    gap_origin   [PORTS];
+
   // Background traffic
   bit        feed_on      [PORTS];
   int        feed_min     [PORTS];
@@ -265,6 +270,15 @@ module secy_top_tb;
     return data;
   endfunction
 
+  function automatic bit gap_due(int p, longint at_cycle);
+    if (gap_origin[p] < 0)
+      return 0;
+    foreach (gap_edges[p][i])
+      if (gap_origin[p] + gap_edges[p][i] == at_cycle)
+        return 1;
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
     bit accepted;
     bit idle;
@@ -279,6 +293,8 @@ module secy_top_tb;
           if ((cycle >= hold_from) && (cycle <= hold_until))
             fail($sformatf("port %0d accepted a new frame during the memory test", p));
           drive_frame[p].accept_cycle = cycle;
+          if ((gap_edges[p].size() > 0) && (gap_origin[p] < 0))
+            gap_origin[p] = cycle;
           model.accept(drive_frame[p]);
           if (drive_frame[p].unknown)
             fail($sformatf("bench: %s reaches an SC or SA that was never loaded", drive_frame[p].text()));
@@ -293,7 +309,7 @@ module secy_top_tb;
       if ((rst_high_edges == 5) && !in_ready[p])
         fail($sformatf("port %0d in_ready still low four cycles after rst_n was sampled high", p));
       if (accepted || !in_valid[p]) begin
-        idle = (idle_percent[p] > 0) && random_percent(idle_percent[p]);
+        idle = ((idle_percent[p] > 0) && random_percent(idle_percent[p])) || gap_due(p, cycle + 1);
         if ((drive_frame[p] == null) && (send_queue[p].size() > 0) && !idle) begin
           drive_frame[p] = send_queue[p].pop_front();
           drive_beat[p]  = 0;
@@ -1472,6 +1488,7 @@ module secy_top_tb;
       out_ready[p]     = 1'b1;
       ready_percent[p] = 100;
       idle_percent[p]  = 0;
+      gap_origin[p]    = -1;
       drive_frame[p]   = null;
       drive_beat[p]    = 0;
       feed_on[p]       = 0;
@@ -1627,8 +1644,75 @@ module secy_top_tb;
       for (int p = 0; p < PORTS; p++)
         env.send(p, random_range(64, 1518), random_range(0, KINDS - 1));
     wait_quiet();
+    backlog_sequence();
+    mixed_tags();
     env.check_counters();
     env.check_flow_pns();
+  endtask
+
+  // Twenty frames on one SA of port 0, with and without SCI and bypass, and
+  // in_valid low at three edges. The lengths and gaps bring a reserve
+  // release into the cycle after a first beat has raised W to the lookup
+  // floor (Specification, section 2.6). The output monitor holds every
+  // frame's first-beat latency to the bound.
+  task automatic backlog_sequence();
+    int     lengths[20];
+    byte    tags[20];
+    int     kind;
+    longint eligible;
+    lengths = '{1021, 88, 144, 64, 734, 128, 64, 19, 23, 525, 324, 248, 177, 191, 128, 149, 116, 60, 128, 239};
+    tags    = '{"B", "A", "P", "P", "P", "B", "B", "B", "A", "A", "A", "A", "B", "B", "B", "P", "B", "B", "B", "A"};
+    env.point_flow(0, 2, flow_sa[0][0]);
+    apb_sync();
+    wait_quiet();
+    eligible      = latency_frames;
+    gap_edges[0]  = '{26, 28, 53};
+    gap_origin[0] = -1;
+    foreach (lengths[i]) begin
+      case (tags[i])
+        "A":     kind = KIND_RULE0;
+        "B":     kind = KIND_RULE2;
+        default: kind = KIND_MKA;
+      endcase
+      env.send(0, lengths[i], kind);
+    end
+    wait_quiet();
+    gap_edges[0].delete();
+    gap_origin[0] = -1;
+    if (latency_frames - eligible != 20)
+      fail($sformatf("bench: %0d of the 20 backlog frames were held to the latency bound", latency_frames - eligible));
+  endtask
+
+  // Random lengths and tags with out_ready high: the latency bound for
+  // mixed frames with a few input gaps, then one output beat per cycle for
+  // streams of one length
+  task automatic mixed_tags();
+    int    kinds[4];
+    string names[4];
+    int    length[PORTS];
+    int    choice[PORTS];
+    kinds = '{KIND_RULE0, KIND_RULE2, KIND_RULE1, KIND_MKA};
+    names = '{"8-byte tag", "SCI", "SCI after VLAN", "bypass"};
+    for (int p = 0; p < PORTS; p++) begin
+      idle_percent[p] = 3;
+      for (int i = 0; i < 80; i++)
+        env.send(p, random_percent(60) ? random_range(18, 300) : random_range(301, 1518), kinds[random_range(0, 3)]);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++)
+      idle_percent[p] = 0;
+    for (int round = 0; round < 3; round++) begin
+      env.start_log();
+      for (int p = 0; p < PORTS; p++) begin
+        length[p] = random_range(64, 1518);
+        choice[p] = random_range(0, 3);
+        for (int n = 0; n < ((length[p] > 400) ? 6 : 16); n++)
+          env.send(p, length[p], kinds[choice[p]]);
+      end
+      wait_quiet(40);
+      for (int p = 0; p < PORTS; p++)
+        env.check_back_to_back(p, $sformatf("%0d-byte %s stream", length[p], names[choice[p]]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
