@@ -24,8 +24,10 @@ module secy_top_tb;
   always #2.5 pclk = ~pclk;
 
   // TCK can be stopped low, as IEEE 1149.1 allows
+  localparam real TCK_NS = 40.0;
+
   always begin
-    #20.0;
+    #(TCK_NS / 2.0);
     tck = tck_running ? ~tck : 1'b0;
   end
 
@@ -662,6 +664,7 @@ module secy_top_tb;
     logic [63:0] expected;
     logic [63:0] mask;
     string       what;
+    real         reset_before_ns;
     bit          done;
 
     function void step(bit tms_value, bit tdi_value);
@@ -683,6 +686,12 @@ module secy_top_tb;
       request.data_out = '0;
       foreach (request.mode[i]) begin
         @(negedge tck);
+
+        // Capture-DR is the rising edge of step capture_from - 1
+        if ((i == 0) && (request.reset_before_ns > 0.0))
+          fork
+            core_reset_at(TCK_NS / 2.0 + TCK_NS * (request.capture_from - 1) - request.reset_before_ns);
+          join_none
         #(HOLD_NS);
         tms = request.mode[i];
         tdi = request.data_in[i];
@@ -1476,6 +1485,14 @@ module secy_top_tb;
     rst_n = 1'b1;
     model.core_reset(cycle);
     monitor_ignore = 0;
+  endtask
+
+  task automatic core_reset_at(real delay_ns);
+    #(delay_ns);
+    rst_n          = 1'b0;
+    monitor_ignore = 1;
+    wait_cycles(6);
+    core_reset_release();
   endtask
 
   task automatic power_up();
@@ -2467,12 +2484,29 @@ module secy_top_tb;
   // --------------------------------------------------------------------------
   // TAP instructions and memory test runs
   // --------------------------------------------------------------------------
+  // MBIST_STATUS, selected already, read with rst_n asserted lead_ns before
+  // its Capture-DR edge. The last run's status and the cleared one are both
+  // right, a pass for a failing SRAM never.
+  task automatic status_across_reset(real lead_ns);
+    tap_request  scan;
+    logic [33:0] status;
+    scan                 = env.tap_post_dr(STATUS_BITS, 64'h0);
+    scan.reset_before_ns = lead_ns;
+    tap_wait(scan);
+    status = scan.data_out[33:0];
+    if ((status != mbist_result()) && (status != '0))
+      fail($sformatf("status read with rst_n %0.0f ns before Capture-DR: done %b busy %b fail %04h pass %04h, %s",
+                     lead_ns, status[0], status[1], status[17:2], status[33:18],
+                     "neither the last run's nor a cleared status"));
+  endtask
+
   task automatic test_tap_mbist();
     apb_request  request;
     logic [63:0] pattern;
     logic [33:0] status;
     tap_request  scan;
     bit          previous;
+    real         lead_ns[3];
     env.configure_standard();
     apb_sync();
 
@@ -2516,6 +2550,20 @@ module secy_top_tb;
     mbist_wait(status);
     env.mbist_check_result(status);
     model.memory_test(tap_update_cycle, tap_update_cycle, 1);
+
+    // The status read again with rst_n asserted shortly before Capture-DR,
+    // after a run of its own each time. Run 2 gives the last lead.
+    lead_ns = '{5.0, 20.0, TCK_NS};
+    foreach (lead_ns[k]) begin
+      if (k > 0) begin
+        mbist_command(0, previous);
+        mbist_command(1, previous);
+        mbist_wait(status);
+        env.mbist_check_result(status);
+        model.memory_test(tap_update_cycle, tap_update_cycle, 1);
+      end
+      status_across_reset(lead_ns[k]);
+    end
     env.check_tables_zero();
     apb_sync();
     mbist_command(0, previous);
@@ -2557,6 +2605,7 @@ module secy_top_tb;
     void'(env.tap_post_ir(IR_MBIST_STATUS));
     env.tap_post_check(STATUS_BITS, 64'h0, 64'(mbist_result()), STATUS_MASK, "memory test status held after run 2");
     tap_sync();
+    status_across_reset(2.0 * TCK_NS);
 
     // Run 3, cut short by rst_n; the command still set at the release
     // starts no run
