@@ -460,6 +460,13 @@ package secy_ref_pkg;
         void'(rule_history[port].pop_front());
     endfunction
 
+    // A rule write answered with pslverr may or may not have taken effect,
+    // so the version before it stays open until the next rule write ends
+    function void rule_write_undecided(int port);
+      if (rule_history[port].size() >= 2)
+        rule_history[port][rule_history[port].size() - 2].last_cycle = NEVER;
+    endfunction
+
     function void write_rule(int port, int rule, logic [4:0] field, logic [31:0] data, longint start,
                              longint finish);
       rule_version version;
@@ -541,6 +548,15 @@ package secy_ref_pkg;
       pn_sequences[sa].push_back(series);
       while ((pn_sequences[sa].size() > 4) && (pn_sequences[sa][0].replaced < start - 100000))
         void'(pn_sequences[sa].pop_front());
+    endfunction
+
+    // A PN_HI write answered with pslverr may or may not have taken effect,
+    // so the sequence that it replaced stays open
+    function void pn_write_undecided(int sa);
+      int last;
+      last = pn_sequences[sa].size() - 2;
+      if (last >= 0)
+        pn_sequences[sa][last].replaced = NEVER;
     endfunction
 
     function bit pn_known(int sa);
@@ -740,8 +756,9 @@ package secy_ref_pkg;
       write_open = 0;
       case (write_kind)
         1: begin
-          last = rule_history[write_port].size() - 2;
-          rule_history[write_port][last].last_cycle = finish;
+          for (int i = 0; i < rule_history[write_port].size() - 1; i++)
+            if (rule_history[write_port][i].last_cycle == NEVER)
+              rule_history[write_port][i].last_cycle = finish;
         end
         2: begin
           last = sc_history[write_port][write_index].size() - 2;

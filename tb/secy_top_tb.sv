@@ -21,7 +21,9 @@ module secy_top_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
-  always #2.5 pclk = ~pclk;
+  localparam real PCLK_NS = 5.0;
+
+  always #(PCLK_NS / 2.0) pclk = ~pclk;
 
   // TCK can be stopped low, as IEEE 1149.1 allows
   localparam real TCK_NS = 40.0;
@@ -492,6 +494,7 @@ module secy_top_tb;
   localparam int APB_ERROR_WRITE = 5;
   localparam int APB_PN_LOW      = 6;
   localparam int APB_PN_HIGH     = 7;
+  localparam int APB_WRITE_RESET = 8;
 
   // Signals change a little after the clock edge so that no process of the
   // design samples them in the same time step
@@ -506,11 +509,14 @@ module secy_top_tb;
     int          port;
     int          index;
     bit          enable;
+    bit          may_fail;
     logic [31:0] rdata;
     bit          error;
     longint      start;
     longint      finish;
+    real         finish_ns;
     int          waited;
+    bit          setup;
     bit          done;
   endclass
 
@@ -531,7 +537,9 @@ module secy_top_tb;
       fail($sformatf("APB access to pclk register %04h took %0d wait states", location, request.waited));
     case (request.kind)
       APB_WRITE, APB_ENABLE: begin
-        if (request.error)
+        if (request.error && request.may_fail && (request.kind == APB_ENABLE))
+          model.rule_write_undecided(request.port);
+        else if (request.error)
           fail($sformatf("APB write of %04h answered with pslverr", location));
       end
       APB_CHECK: begin
@@ -584,14 +592,16 @@ module secy_top_tb;
         rule.enable  = request.enable;
         request.data = rule_ctrl_word(rule);
       end
-      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE))
+      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_WRITE_RESET))
         model.write_begin(request.address, request.data, request.start);
       #(HOLD_NS);
       psel    = 1'b1;
       penable = 1'b0;
-      pwrite  = (request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_ERROR_WRITE);
+      pwrite  = (request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_ERROR_WRITE) ||
+                (request.kind == APB_WRITE_RESET);
       paddr   = request.address | 16'(request.byte_offset);
       pwdata  = request.data;
+      request.setup = 1;
       @(posedge pclk);
       #(HOLD_NS);
       penable = 1'b1;
@@ -603,14 +613,15 @@ module secy_top_tb;
       end
       if (!pready)
         fail($sformatf("APB access to %04h not answered in %0d pclk cycles", request.address, apb_timeout));
-      request.rdata  = prdata;
-      request.error  = pslverr;
-      request.finish = cycle;
-      request.waited = waited;
+      request.rdata     = prdata;
+      request.error     = pslverr;
+      request.finish    = cycle;
+      request.finish_ns = $realtime;
+      request.waited    = waited;
       if (model.verbose)
         note($sformatf("APB %04h kind %0d data %08h read %08h error %0d, cycles %0d to %0d", request.address,
                        request.kind, request.data, prdata, pslverr, request.start, request.finish));
-      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE))
+      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_WRITE_RESET))
         model.write_end(request.finish);
       apb_result(request);
       #(HOLD_NS);
@@ -1495,6 +1506,32 @@ module secy_top_tb;
     core_reset_release();
   endtask
 
+  // A pulse of width clk edges that falls offset cycles after the setup
+  // phase of an APB transfer begins. The output monitor stays on, so only
+  // one-beat frames may be in flight. Returns the time of the edge at which
+  // the core's synchronized reset is asserted.
+  task automatic core_pulse(apb_request request, int offset, int width, output real core_reset_ns);
+    do
+      @(posedge clk);
+    while (!request.setup);
+    repeat (offset) @(posedge clk);
+    #(period_ns - 0.2);
+    rst_n = 1'b0;
+    @(posedge clk);
+    core_reset_ns = $realtime + period_ns;
+    repeat (width - 1) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+
+    // A beat can still leave at the second edge after rst_n is first sampled
+    // low, so the frames in flight are dropped from the model only after it
+    if (width < 3) begin
+      repeat (3 - width) @(posedge clk);
+      #(period_ns * 0.4);
+    end
+    model.core_reset(cycle);
+  endtask
+
   task automatic power_up();
     for (int p = 0; p < PORTS; p++) begin
       in_valid[p]      = 1'b0;
@@ -2369,6 +2406,61 @@ module secy_top_tb;
     wait_quiet();
     env.check_counters();
     env.check_flow_pns();
+    pn_write_pulses();
+  endtask
+
+  // Port 0 sends one-beat frames on one SA while its PN is rewritten, and a
+  // pulse of 1 to 6 clk cycles falls in each of the first 61 cycles of the
+  // PN_HI write. A write answered without pslverr takes effect once, and one
+  // answered with pslverr may or may not. pready rises a pclk cycle before
+  // it is sampled, so a transfer that ends more than four pclk cycles after
+  // the core entered reset was still waiting after three, and must end with
+  // pslverr.
+  task automatic pn_write_pulses();
+    apb_request  high;
+    apb_request  enable;
+    logic [63:0] value;
+    real         core_reset_ns;
+    int          sa;
+    sa = flow_sa[0][0];
+    apb_sync();
+    env.feed(0, 18, 48, '{KIND_RULE0});
+    wait_cycles(50);
+    for (int offset = 60; offset >= 0; offset--) begin
+
+      // The staged low word keeps its value through rst_n, so each PN_HI
+      // write commits a new high word above it
+      value = env.fresh_pn(sa);
+      env.reg_write(pn_address(sa), value[31:0]);
+      for (int width = 1; width <= 6; width++) begin
+        value[63:32] = 32'(env.fresh_pn(sa) >> 32) + 32'd1;
+        high = env.apb_post(APB_WRITE_RESET, pn_address(sa) + 16'h4, value[63:32]);
+        core_pulse(high, offset, width, core_reset_ns);
+        apb_wait(high);
+        if (high.error)
+          model.pn_write_undecided(sa);
+        else if (high.finish_ns - core_reset_ns > 4.0 * PCLK_NS)
+          fail($sformatf("PN_HI write met by a %0d-cycle rst_n %0d cycles into it ended %0.1f ns after %s",
+                         width, offset, high.finish_ns - core_reset_ns, "the core entered reset, without pslverr"));
+
+        // Rule 0 again, repeated while pclk has not yet seen the release
+        do begin
+          enable          = env.apb_post(APB_ENABLE, rule_address(0, 0, OFFSET_RULE_CTRL));
+          enable.port     = 0;
+          enable.index    = 0;
+          enable.enable   = 1;
+          enable.may_fail = 1;
+          apb_wait(enable);
+        end while (enable.error);
+      end
+    end
+    env.write_pn(sa, env.fresh_pn(sa));
+    apb_sync();
+    wait_cycles(100);
+    env.stop_feeds();
+    wait_quiet();
+    env.check_counters();
+    env.check_pn(sa);
   endtask
 
   // --------------------------------------------------------------------------
