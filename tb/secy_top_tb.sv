@@ -21,11 +21,15 @@ module secy_top_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
-  always #2.5 pclk = ~pclk;
+  localparam real PCLK_NS = 5.0;
+
+  always #(PCLK_NS / 2.0) pclk = ~pclk;
 
   // TCK can be stopped low, as IEEE 1149.1 allows
+  localparam real TCK_NS = 40.0;
+
   always begin
-    #20.0;
+    #(TCK_NS / 2.0);
     tck = tck_running ? ~tck : 1'b0;
   end
 
@@ -249,6 +253,11 @@ module secy_top_tb;
   longint    hold_from    = NEVER;
   longint    hold_until   = NEVER;
 
+  // Input gaps at set edges, counted from the first beat accepted after
+  // they are set
+  int        gap_edges    [PORTS][$];
+  longint    gap_origin   [PORTS];
+
   // Background traffic
   bit        feed_on      [PORTS];
   int        feed_min     [PORTS];
@@ -265,6 +274,15 @@ module secy_top_tb;
     return data;
   endfunction
 
+  function automatic bit gap_due(int p, longint at_cycle);
+    if (gap_origin[p] < 0)
+      return 0;
+    foreach (gap_edges[p][i])
+      if (gap_origin[p] + gap_edges[p][i] == at_cycle)
+        return 1;
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
     bit accepted;
     bit idle;
@@ -279,6 +297,8 @@ module secy_top_tb;
           if ((cycle >= hold_from) && (cycle <= hold_until))
             fail($sformatf("port %0d accepted a new frame during the memory test", p));
           drive_frame[p].accept_cycle = cycle;
+          if ((gap_edges[p].size() > 0) && (gap_origin[p] < 0))
+            gap_origin[p] = cycle;
           model.accept(drive_frame[p]);
           if (drive_frame[p].unknown)
             fail($sformatf("bench: %s reaches an SC or SA that was never loaded", drive_frame[p].text()));
@@ -293,7 +313,7 @@ module secy_top_tb;
       if ((rst_high_edges == 5) && !in_ready[p])
         fail($sformatf("port %0d in_ready still low four cycles after rst_n was sampled high", p));
       if (accepted || !in_valid[p]) begin
-        idle = (idle_percent[p] > 0) && random_percent(idle_percent[p]);
+        idle = ((idle_percent[p] > 0) && random_percent(idle_percent[p])) || gap_due(p, cycle + 1);
         if ((drive_frame[p] == null) && (send_queue[p].size() > 0) && !idle) begin
           drive_frame[p] = send_queue[p].pop_front();
           drive_beat[p]  = 0;
@@ -474,6 +494,7 @@ module secy_top_tb;
   localparam int APB_ERROR_WRITE = 5;
   localparam int APB_PN_LOW      = 6;
   localparam int APB_PN_HIGH     = 7;
+  localparam int APB_WRITE_RESET = 8;
 
   // Signals change a little after the clock edge so that no process of the
   // design samples them in the same time step
@@ -482,16 +503,20 @@ module secy_top_tb;
   class apb_request;
     int          kind;
     logic [15:0] address;
+    logic [1:0]  byte_offset;
     logic [31:0] data;
     string       what;
     int          port;
     int          index;
     bit          enable;
+    bit          may_fail;
     logic [31:0] rdata;
     bit          error;
     longint      start;
     longint      finish;
+    real         finish_ns;
     int          waited;
+    bit          setup;
     bit          done;
   endclass
 
@@ -506,38 +531,42 @@ module secy_top_tb;
     logic [63:0] low;
     logic [63:0] pn;
     int          slack;
+    logic [15:0] location;
+    location = request.address | 16'(request.byte_offset);
     if ((request.address < 16'h0100) && (request.waited > pclk_waits_allowed))
-      fail($sformatf("APB access to pclk register %04h took %0d wait states", request.address, request.waited));
+      fail($sformatf("APB access to pclk register %04h took %0d wait states", location, request.waited));
     case (request.kind)
       APB_WRITE, APB_ENABLE: begin
-        if (request.error)
-          fail($sformatf("APB write of %04h answered with pslverr", request.address));
+        if (request.error && request.may_fail && (request.kind == APB_ENABLE))
+          model.rule_write_undecided(request.port);
+        else if (request.error)
+          fail($sformatf("APB write of %04h answered with pslverr", location));
       end
       APB_CHECK: begin
         if (request.error)
-          fail($sformatf("APB read of %04h%s answered with pslverr", request.address, request.what));
+          fail($sformatf("APB read of %04h%s answered with pslverr", location, request.what));
         model.read_expect(request.address, value, mask);
         if ((request.rdata & mask) != (value & mask))
-          fail($sformatf("register %04h%s read %08h, expected %08h (mask %08h)", request.address, request.what,
+          fail($sformatf("register %04h%s read %08h, expected %08h (mask %08h)", location, request.what,
                          request.rdata, value, mask));
       end
       APB_ERROR_READ, APB_ERROR_WRITE: begin
         if ((request.kind == APB_ERROR_READ) && (request.rdata != '0))
-          fail($sformatf("APB read of unmapped %04h returned %08h", request.address, request.rdata));
+          fail($sformatf("APB read of unmapped %04h returned %08h", location, request.rdata));
         if (request.waited != 0)
-          fail($sformatf("APB access to unmapped %04h took %0d wait states", request.address, request.waited));
+          fail($sformatf("APB access to unmapped %04h took %0d wait states", location, request.waited));
         if (!request.error)
           fail($sformatf("APB access (write %0d) to unmapped %04h answered without pslverr",
-                         request.kind == APB_ERROR_WRITE, request.address));
+                         request.kind == APB_ERROR_WRITE, location));
       end
       APB_PN_LOW: begin
         if (request.error)
-          fail($sformatf("APB read of %04h answered with pslverr", request.address));
+          fail($sformatf("APB read of %04h answered with pslverr", location));
         pn_low_read = request.rdata;
       end
       APB_PN_HIGH: begin
         if (request.error)
-          fail($sformatf("APB read of %04h answered with pslverr", request.address));
+          fail($sformatf("APB read of %04h answered with pslverr", location));
         pn = {request.rdata, pn_low_read};
         model.pn_expect(request.index, low, slack);
         if ((slack == 0) ? (pn != low) :
@@ -563,14 +592,16 @@ module secy_top_tb;
         rule.enable  = request.enable;
         request.data = rule_ctrl_word(rule);
       end
-      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE))
+      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_WRITE_RESET))
         model.write_begin(request.address, request.data, request.start);
       #(HOLD_NS);
       psel    = 1'b1;
       penable = 1'b0;
-      pwrite  = (request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_ERROR_WRITE);
-      paddr   = request.address;
+      pwrite  = (request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_ERROR_WRITE) ||
+                (request.kind == APB_WRITE_RESET);
+      paddr   = request.address | 16'(request.byte_offset);
       pwdata  = request.data;
+      request.setup = 1;
       @(posedge pclk);
       #(HOLD_NS);
       penable = 1'b1;
@@ -582,14 +613,15 @@ module secy_top_tb;
       end
       if (!pready)
         fail($sformatf("APB access to %04h not answered in %0d pclk cycles", request.address, apb_timeout));
-      request.rdata  = prdata;
-      request.error  = pslverr;
-      request.finish = cycle;
-      request.waited = waited;
+      request.rdata     = prdata;
+      request.error     = pslverr;
+      request.finish    = cycle;
+      request.finish_ns = $realtime;
+      request.waited    = waited;
       if (model.verbose)
         note($sformatf("APB %04h kind %0d data %08h read %08h error %0d, cycles %0d to %0d", request.address,
                        request.kind, request.data, prdata, pslverr, request.start, request.finish));
-      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE))
+      if ((request.kind == APB_WRITE) || (request.kind == APB_ENABLE) || (request.kind == APB_WRITE_RESET))
         model.write_end(request.finish);
       apb_result(request);
       #(HOLD_NS);
@@ -643,6 +675,7 @@ module secy_top_tb;
     logic [63:0] expected;
     logic [63:0] mask;
     string       what;
+    real         reset_before_ns;
     bit          done;
 
     function void step(bit tms_value, bit tdi_value);
@@ -664,6 +697,12 @@ module secy_top_tb;
       request.data_out = '0;
       foreach (request.mode[i]) begin
         @(negedge tck);
+
+        // Capture-DR is the rising edge of step capture_from - 1
+        if ((i == 0) && (request.reset_before_ns > 0.0))
+          fork
+            core_reset_at(TCK_NS / 2.0 + TCK_NS * (request.capture_from - 1) - request.reset_before_ns);
+          join_none
         #(HOLD_NS);
         tms = request.mode[i];
         tdi = request.data_in[i];
@@ -1459,6 +1498,40 @@ module secy_top_tb;
     monitor_ignore = 0;
   endtask
 
+  task automatic core_reset_at(real delay_ns);
+    #(delay_ns);
+    rst_n          = 1'b0;
+    monitor_ignore = 1;
+    wait_cycles(6);
+    core_reset_release();
+  endtask
+
+  // A pulse of width clk edges that falls offset cycles after the setup
+  // phase of an APB transfer begins. The output monitor stays on, so only
+  // one-beat frames may be in flight. Returns the time of the edge at which
+  // the core's synchronized reset is asserted.
+  task automatic core_pulse(apb_request request, int offset, int width, output real core_reset_ns);
+    do
+      @(posedge clk);
+    while (!request.setup);
+    repeat (offset) @(posedge clk);
+    #(period_ns - 0.2);
+    rst_n = 1'b0;
+    @(posedge clk);
+    core_reset_ns = $realtime + period_ns;
+    repeat (width - 1) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+
+    // A beat can still leave at the second edge after rst_n is first sampled
+    // low, so the frames in flight are dropped from the model only after it
+    if (width < 3) begin
+      repeat (3 - width) @(posedge clk);
+      #(period_ns * 0.4);
+    end
+    model.core_reset(cycle);
+  endtask
+
   task automatic power_up();
     for (int p = 0; p < PORTS; p++) begin
       in_valid[p]      = 1'b0;
@@ -1469,6 +1542,7 @@ module secy_top_tb;
       out_ready[p]     = 1'b1;
       ready_percent[p] = 100;
       idle_percent[p]  = 0;
+      gap_origin[p]    = -1;
       drive_frame[p]   = null;
       drive_beat[p]    = 0;
       feed_on[p]       = 0;
@@ -1624,8 +1698,75 @@ module secy_top_tb;
       for (int p = 0; p < PORTS; p++)
         env.send(p, random_range(64, 1518), random_range(0, KINDS - 1));
     wait_quiet();
+    backlog_sequence();
+    mixed_tags();
     env.check_counters();
     env.check_flow_pns();
+  endtask
+
+  // Twenty frames on one SA of port 0, with and without SCI and bypass, and
+  // in_valid low at three edges. The lengths and gaps bring a reserve
+  // release into the cycle after a first beat has raised W to the lookup
+  // floor (Specification, section 2.6). The output monitor holds every
+  // frame's first-beat latency to the bound.
+  task automatic backlog_sequence();
+    int     lengths[20];
+    byte    tags[20];
+    int     kind;
+    longint eligible;
+    lengths = '{1021, 88, 144, 64, 734, 128, 64, 19, 23, 525, 324, 248, 177, 191, 128, 149, 116, 60, 128, 239};
+    tags    = '{"B", "A", "P", "P", "P", "B", "B", "B", "A", "A", "A", "A", "B", "B", "B", "P", "B", "B", "B", "A"};
+    env.point_flow(0, 2, flow_sa[0][0]);
+    apb_sync();
+    wait_quiet();
+    eligible      = latency_frames;
+    gap_edges[0]  = '{26, 28, 53};
+    gap_origin[0] = -1;
+    foreach (lengths[i]) begin
+      case (tags[i])
+        "A":     kind = KIND_RULE0;
+        "B":     kind = KIND_RULE2;
+        default: kind = KIND_MKA;
+      endcase
+      env.send(0, lengths[i], kind);
+    end
+    wait_quiet();
+    gap_edges[0].delete();
+    gap_origin[0] = -1;
+    if (latency_frames - eligible != 20)
+      fail($sformatf("bench: %0d of the 20 backlog frames were held to the latency bound", latency_frames - eligible));
+  endtask
+
+  // Random lengths and tags with out_ready high: the latency bound for
+  // mixed frames with a few input gaps, then one output beat per cycle for
+  // streams of one length
+  task automatic mixed_tags();
+    int    kinds[4];
+    string names[4];
+    int    length[PORTS];
+    int    choice[PORTS];
+    kinds = '{KIND_RULE0, KIND_RULE2, KIND_RULE1, KIND_MKA};
+    names = '{"8-byte tag", "SCI", "SCI after VLAN", "bypass"};
+    for (int p = 0; p < PORTS; p++) begin
+      idle_percent[p] = 3;
+      for (int i = 0; i < 80; i++)
+        env.send(p, random_percent(60) ? random_range(18, 300) : random_range(301, 1518), kinds[random_range(0, 3)]);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++)
+      idle_percent[p] = 0;
+    for (int round = 0; round < 3; round++) begin
+      env.start_log();
+      for (int p = 0; p < PORTS; p++) begin
+        length[p] = random_range(64, 1518);
+        choice[p] = random_range(0, 3);
+        for (int n = 0; n < ((length[p] > 400) ? 6 : 16); n++)
+          env.send(p, length[p], kinds[choice[p]]);
+      end
+      wait_quiet(40);
+      for (int p = 0; p < PORTS; p++)
+        env.check_back_to_back(p, $sformatf("%0d-byte %s stream", length[p], names[choice[p]]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2097,6 +2238,117 @@ module secy_top_tb;
     wait_quiet();
     env.check_counters();
     env.check_flow_pns();
+    byte_offsets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core registers at every byte offset, since paddr[1:0] are ignored
+  // --------------------------------------------------------------------------
+  function automatic void write_at(logic [15:0] address, int byte_offset, logic [31:0] data);
+    apb_request request;
+    request             = env.apb_post(APB_WRITE, address, data);
+    request.byte_offset = 2'(byte_offset);
+  endfunction
+
+  function automatic void check_at(logic [15:0] address, int byte_offset, string name);
+    apb_request request;
+    request             = env.apb_post(APB_CHECK, address, '0, $sformatf(" (%s)", name));
+    request.byte_offset = 2'(byte_offset);
+  endfunction
+
+  task automatic byte_offsets();
+    logic [63:0] value;
+    logic [63:0] base;
+    logic [63:0] sci;
+    logic [63:0] word;
+    logic [31:0] fields[5];
+    apb_request  request;
+    rule_t       rule;
+    int          sa;
+    int          sc;
+
+    // Threshold, staged and captured
+    for (int k = 0; k < 4; k++) begin
+      value = random_long();
+      write_at(ADDR_THRESH_LO, k, value[31:0]);
+      write_at(ADDR_THRESH_HI, k, value[63:32]);
+      check_at(ADDR_THRESH_LO, k, "THRESH_LO");
+      check_at(ADDR_THRESH_HI, k, "THRESH_HI");
+    end
+
+    // Two SAs of bank 2p meet the threshold on port p, so banks 0, 2, 4 and
+    // 6 each hold a pending event and an overflow. Rules 2 and 3 are
+    // unchanged since the standard tables were loaded.
+    base = 64'h0000_0066_0000_0200;
+    for (int p = 0; p < PORTS; p++) begin
+      env.point_flow(p, 2, 'h200 + 2 * p);
+      env.point_flow(p, 3, 'h210 + 2 * p);
+      env.write_pn('h200 + 2 * p, base - 3);
+      env.write_pn('h210 + 2 * p, base - 3);
+    end
+    env.write_threshold(base);
+    env.reg_write(ADDR_EVENT_CLEAR, 32'hFF);
+    apb_sync();
+    for (int i = 0; i < 5; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        env.send(p, 64, KIND_RULE2);
+        env.send(p, 64, KIND_RULE3);
+      end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      check_at(ADDR_EVENT_OVERFLOW, k, "EVENT_OVERFLOW");
+      check_at(ADDR_EVENT_CLEAR, k, "EVENT_CLEAR");
+    end
+    for (int b = 0; b < BANKS; b++)
+      check_at(ADDR_EVENT_SA + 16'(4 * b), b % 4, $sformatf("EVENT_SA[%0d]", b));
+    for (int k = 0; k < 4; k++) begin
+      write_at(ADDR_EVENT_CLEAR, k, 32'(1) << (2 * k));
+      check_at(ADDR_EVENT_OVERFLOW, (k + 1) % 4, $sformatf("EVENT_OVERFLOW after clearing bank %0d", 2 * k));
+      check_at(ADDR_EVENT_SA + 16'(8 * k), (k + 2) % 4, $sformatf("EVENT_SA[%0d] after its clear", 2 * k));
+    end
+    env.write_threshold('0);
+
+    // PN words of idle SAs
+    for (int k = 0; k < 4; k++) begin
+      sa    = 'h3F0 + k;
+      value = env.fresh_pn(sa);
+      write_at(pn_address(sa), k, value[31:0]);
+      write_at(pn_address(sa) + 16'h4, k, value[63:32]);
+      request             = env.apb_post(APB_PN_LOW, pn_address(sa));
+      request.byte_offset = 2'(k);
+      request             = env.apb_post(APB_PN_HIGH, pn_address(sa) + 16'h4);
+      request.byte_offset = 2'(k);
+      request.index       = sa;
+    end
+
+    // Port k: a disabled rule, an unused SC's words, counters and PORT_INFO
+    for (int k = 0; k < 4; k++) begin
+      rule        = rule_t'({random_long(), random_long()});
+      rule.enable = 1'b0;
+      fields      = '{rule.da[31:0], {16'h0, rule.da[47:32]}, rule_ctrl_word(rule), {17'h0, rule.pcp, rule.vid},
+                      {16'h0, rule.etype}};
+      for (int f = 0; f < 5; f++)
+        write_at(rule_address(k, 6, 12'(4 * f)), k, fields[f]);
+      for (int f = 0; f < 5; f++)
+        check_at(rule_address(k, 6, 12'(4 * f)), k, $sformatf("port %0d rule 6 word %0d", k, f));
+      sc   = 112 + k;
+      sci  = random_long();
+      word = random_long();
+      write_at(port_address(k, OFFSET_SCI + 12'(8 * sc)), k, sci[31:0]);
+      write_at(port_address(k, OFFSET_SCI + 12'(8 * sc + 4)), k, sci[63:32]);
+      write_at(port_address(k, OFFSET_SA + 12'(8 * sc)), k, word[31:0]);
+      write_at(port_address(k, OFFSET_SA + 12'(8 * sc + 4)), k, word[63:32]);
+      check_at(port_address(k, OFFSET_SCI + 12'(8 * sc)), k, "SCI_LO");
+      check_at(port_address(k, OFFSET_SCI + 12'(8 * sc + 4)), k, "SCI_HI");
+      check_at(port_address(k, OFFSET_SA + 12'(8 * sc)), k, "SA_LO");
+      check_at(port_address(k, OFFSET_SA + 12'(8 * sc + 4)), k, "SA_HI");
+      write_at(port_address(k, OFFSET_CNT_PROTECTED), k, 32'h1234);
+      check_at(port_address(k, OFFSET_CNT_PROTECTED), k, "CNT_PROTECTED");
+      check_at(port_address(k, OFFSET_CNT_BYPASS), k, "CNT_BYPASS");
+      check_at(port_address(k, OFFSET_CNT_EXHAUSTED), k, "CNT_EXHAUSTED");
+      check_at(port_address(k, OFFSET_PORT_INFO), k, "PORT_INFO");
+    end
+    apb_sync();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2154,6 +2406,61 @@ module secy_top_tb;
     wait_quiet();
     env.check_counters();
     env.check_flow_pns();
+    pn_write_pulses();
+  endtask
+
+  // Port 0 sends one-beat frames on one SA while its PN is rewritten, and a
+  // pulse of 1 to 6 clk cycles falls in each of the first 61 cycles of the
+  // PN_HI write. A write answered without pslverr takes effect once, and one
+  // answered with pslverr may or may not. pready rises a pclk cycle before
+  // it is sampled, so a transfer that ends more than four pclk cycles after
+  // the core entered reset was still waiting after three, and must end with
+  // pslverr.
+  task automatic pn_write_pulses();
+    apb_request  high;
+    apb_request  enable;
+    logic [63:0] value;
+    real         core_reset_ns;
+    int          sa;
+    sa = flow_sa[0][0];
+    apb_sync();
+    env.feed(0, 18, 48, '{KIND_RULE0});
+    wait_cycles(50);
+    for (int offset = 60; offset >= 0; offset--) begin
+
+      // The staged low word keeps its value through rst_n, so each PN_HI
+      // write commits a new high word above it
+      value = env.fresh_pn(sa);
+      env.reg_write(pn_address(sa), value[31:0]);
+      for (int width = 1; width <= 6; width++) begin
+        value[63:32] = 32'(env.fresh_pn(sa) >> 32) + 32'd1;
+        high = env.apb_post(APB_WRITE_RESET, pn_address(sa) + 16'h4, value[63:32]);
+        core_pulse(high, offset, width, core_reset_ns);
+        apb_wait(high);
+        if (high.error)
+          model.pn_write_undecided(sa);
+        else if (high.finish_ns - core_reset_ns > 4.0 * PCLK_NS)
+          fail($sformatf("PN_HI write met by a %0d-cycle rst_n %0d cycles into it ended %0.1f ns after %s",
+                         width, offset, high.finish_ns - core_reset_ns, "the core entered reset, without pslverr"));
+
+        // Rule 0 again, repeated while pclk has not yet seen the release
+        do begin
+          enable          = env.apb_post(APB_ENABLE, rule_address(0, 0, OFFSET_RULE_CTRL));
+          enable.port     = 0;
+          enable.index    = 0;
+          enable.enable   = 1;
+          enable.may_fail = 1;
+          apb_wait(enable);
+        end while (enable.error);
+      end
+    end
+    env.write_pn(sa, env.fresh_pn(sa));
+    apb_sync();
+    wait_cycles(100);
+    env.stop_feeds();
+    wait_quiet();
+    env.check_counters();
+    env.check_pn(sa);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2269,12 +2576,29 @@ module secy_top_tb;
   // --------------------------------------------------------------------------
   // TAP instructions and memory test runs
   // --------------------------------------------------------------------------
+  // MBIST_STATUS, selected already, read with rst_n asserted lead_ns before
+  // its Capture-DR edge. The last run's status and the cleared one are both
+  // right, a pass for a failing SRAM never.
+  task automatic status_across_reset(real lead_ns);
+    tap_request  scan;
+    logic [33:0] status;
+    scan                 = env.tap_post_dr(STATUS_BITS, 64'h0);
+    scan.reset_before_ns = lead_ns;
+    tap_wait(scan);
+    status = scan.data_out[33:0];
+    if ((status != mbist_result()) && (status != '0))
+      fail($sformatf("status read with rst_n %0.0f ns before Capture-DR: done %b busy %b fail %04h pass %04h, %s",
+                     lead_ns, status[0], status[1], status[17:2], status[33:18],
+                     "neither the last run's nor a cleared status"));
+  endtask
+
   task automatic test_tap_mbist();
     apb_request  request;
     logic [63:0] pattern;
     logic [33:0] status;
     tap_request  scan;
     bit          previous;
+    real         lead_ns[3];
     env.configure_standard();
     apb_sync();
 
@@ -2318,6 +2642,20 @@ module secy_top_tb;
     mbist_wait(status);
     env.mbist_check_result(status);
     model.memory_test(tap_update_cycle, tap_update_cycle, 1);
+
+    // The status read again with rst_n asserted shortly before Capture-DR,
+    // after a run of its own each time. Run 2 gives the last lead.
+    lead_ns = '{5.0, 20.0, TCK_NS};
+    foreach (lead_ns[k]) begin
+      if (k > 0) begin
+        mbist_command(0, previous);
+        mbist_command(1, previous);
+        mbist_wait(status);
+        env.mbist_check_result(status);
+        model.memory_test(tap_update_cycle, tap_update_cycle, 1);
+      end
+      status_across_reset(lead_ns[k]);
+    end
     env.check_tables_zero();
     apb_sync();
     mbist_command(0, previous);
@@ -2359,6 +2697,7 @@ module secy_top_tb;
     void'(env.tap_post_ir(IR_MBIST_STATUS));
     env.tap_post_check(STATUS_BITS, 64'h0, 64'(mbist_result()), STATUS_MASK, "memory test status held after run 2");
     tap_sync();
+    status_across_reset(2.0 * TCK_NS);
 
     // Run 3, cut short by rst_n; the command still set at the release
     // starts no run
