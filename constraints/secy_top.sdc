@@ -256,7 +256,7 @@ set_false_path -hold -from [get_ports trst_n]
 # to settle within the synchronizer's first cycle.
 
 if {$sdc_mode ne "shift"} {
-    # Configuration bridge request, address and data into the core
+    # Configuration bridge request, reset echo, address and data into the core
     set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
     # Synchronized and qualified crossings are not hold checked.
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

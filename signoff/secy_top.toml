@@ -118,8 +118,8 @@ reason = "IEEE 1149.1 test reset, which clears the TAP state, instruction and MB
 # Configuration bridge, pclk to clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.request*"]
-reason = "request level of the configuration bridge"
+from   = ["u_bridge.request*", "u_bridge.reset_seen*"]
+reason = "request level of the configuration bridge, and its echo of a core reset that clears the core's reset flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -129,13 +129,13 @@ reason = "held from the request's rise to its acknowledge, and taken in clk only
 # Configuration bridge and interrupt, clk to pclk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.core_busy*", "u_bridge.core_acknowledge*", "u_core_reset.rst_stage_n*"]
-reason = "busy and acknowledge levels of the bridge and the core's synchronized reset, whose second stage synthesis merges with the equal rst_stage_n flip-flop"
+from   = ["u_bridge.core_busy*", "u_bridge.core_acknowledge*", "u_bridge.core_reset*"]
+reason = "busy and acknowledge levels of the bridge, and its core reset flag, held from rst_n until pclk echoes it"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.read_data*"]
-reason = "held while the acknowledge is high, and taken by the APB side only with the synchronized acknowledge"
+from   = ["u_bridge.core_read_data*"]
+reason = "held while the acknowledge is high, and passed to the APB side only with the synchronized acknowledge, as zero once a core reset is seen"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -60,24 +60,35 @@ module secy_cfg_bridge (
   logic [31:0] hold_data;
   logic        core_busy;
   logic        core_acknowledge;
+  logic        core_reset;
   logic [31:0] core_read_data;
   logic        busy_sync;
   logic        acknowledge_sync;
+  logic        core_reset_sync;
+  logic        reset_seen;
 
   secy_sync #(.WIDTH(3)) u_core_sync (
     .clk      (pclk),
-    .async_in ({core_busy, core_acknowledge, rst_n}),
-    .sync_out ({busy_sync, acknowledge_sync, core_alive})
+    .async_in ({core_busy, core_acknowledge, core_reset}),
+    .sync_out ({busy_sync, acknowledge_sync, core_reset_sync})
   );
+
+  // Core reset seen, also the echo that clears the core's reset flag
+  always_ff @(posedge pclk) begin
+    reset_seen <= core_reset_sync;
+  end
 
   // After the request falls the core may still take it for a few clk
   // cycles, and its busy flag needs two pclk edges to arrive. A new request
   // waits out this settle time, so that a late busy is never missed after a
-  // completion, an error or an APB reset.
-  assign ready     = !waiting && !busy_sync && (settle == 3'd0);
-  assign done      = waiting && (acknowledge_sync || !core_alive);
-  assign error     = !acknowledge_sync;
-  assign read_data = core_read_data;
+  // completion, an error or an APB reset. It is also held while a core
+  // reset is seen, so that the echo has left the core's synchronizer before
+  // the next request arrives there.
+  assign ready      = !waiting && !busy_sync && (settle == 3'd0);
+  assign done       = waiting && (acknowledge_sync || reset_seen);
+  assign error      = reset_seen;
+  assign read_data  = reset_seen ? 32'd0 : core_read_data;
+  assign core_alive = !reset_seen;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -87,7 +98,7 @@ module secy_cfg_bridge (
     end else if (start) begin
       request <= 1'b1;
       waiting <= 1'b1;
-    end else if (done) begin
+    end else if (done || reset_seen) begin
       request <= 1'b0;
       waiting <= 1'b0;
       settle  <= 3'd4;
@@ -123,6 +134,9 @@ module secy_cfg_bridge (
   state_t      state;
   state_t      state_next;
   logic        request_sync;
+  logic        reset_seen_sync;
+  logic        request_low_seen;
+  logic        take;
   logic        access_write;
   logic [15:0] access_address;
   logic [31:0] access_data;
@@ -130,15 +144,37 @@ module secy_cfg_bridge (
   logic [31:0] pn_read_high;
   logic [1:0]  port;
 
-  secy_sync #(.WIDTH(1)) u_request_sync (
+  secy_sync #(.WIDTH(2)) u_request_sync (
     .clk      (clk),
-    .async_in (request),
-    .sync_out (request_sync)
+    .async_in ({request, reset_seen}),
+    .sync_out ({request_sync, reset_seen_sync})
   );
+
+  // A core reset is held until pclk has seen it, so that even a short one
+  // ends the access in flight with an error
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset <= 1'b1;
+    end else if (reset_seen_sync) begin
+      core_reset <= 1'b0;
+    end
+  end
+
+  // A request still high from before a reset may already have been served,
+  // so after a reset a request is taken only once it has been seen low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_low_seen <= 1'b0;
+    end else if (!request_sync) begin
+      request_low_seen <= 1'b1;
+    end
+  end
+
+  assign take = (state == IDLE) && request_sync && request_low_seen && !bist_active;
 
   // Access fields, captured from the held APB side registers
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && request_sync && !bist_active) begin
+    if (take) begin
       access_write   <= hold_write;
       access_address <= hold_address;
       access_data    <= hold_data;
@@ -158,7 +194,7 @@ module secy_cfg_bridge (
     state_next = state;
     case (state)
       IDLE: begin
-        if (request_sync && !bist_active) begin
+        if (take) begin
           state_next = DECODE;
         end
       end
