@@ -157,4 +157,4 @@ reason = "MBIST done and busy levels into tck"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.status_fail*"]
-reason = "fail bits change only while done is low, and the TAP captures them only with the synchronized done"
+reason = "rst_n clears done but not the fail bits, which change only from the end of a drain to the end of its run, after the TAP has seen done low; the TAP captures them only with the synchronized done"

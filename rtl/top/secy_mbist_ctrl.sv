@@ -85,9 +85,8 @@ module secy_mbist_ctrl (
                 && (bank_busy == 8'd0)
                 && config_idle;
 
-  // The drain lasts at least 128 cycles. That covers the partitions' admission
-  // lag and is longer than two tck periods, so the fail bits cleared at the
-  // end of the drain never change while the TAP still sees done high.
+  // The drain lasts at least 128 cycles, which covers the partitions'
+  // admission lag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -279,10 +278,13 @@ module secy_mbist_ctrl (
   // Status
   // --------------------------------------------------------------------------
 
+  // No reset, because rst_n clears done alone and the TAP may still see done
+  // high for two tck edges. The bits change only from the end of a drain to
+  // the end of its run, and a run starts from an MBIST_CTRL update, so the TAP
+  // has scanned another instruction and seen done low before it can capture
+  // them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_fail <= 16'd0;
-    end else if (start_engine) begin
+    if (start_engine) begin
       status_fail <= 16'd0;
     end else if (state == COLLECT) begin
       status_fail <= {port_fail, bank_fail};
