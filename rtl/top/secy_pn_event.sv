@@ -23,10 +23,11 @@ module secy_pn_event (
   output logic [7:0]        pending
 );
 
-  localparam logic [7:0] THRESH_LO       = 8'h00;
-  localparam logic [7:0] THRESH_HI       = 8'h04;
-  localparam logic [7:0] EVENT_CLEAR     = 8'h08;
-  localparam logic [7:0] EVENT_OVERFLOW  = 8'h0C;
+  // Word offsets, since the byte offset bits 1:0 are ignored
+  localparam logic [5:0] THRESH_LO       = 6'h00;
+  localparam logic [5:0] THRESH_HI       = 6'h01;
+  localparam logic [5:0] EVENT_CLEAR     = 6'h02;
+  localparam logic [5:0] EVENT_OVERFLOW  = 6'h03;
   localparam logic [2:0] EVENT_SA_BLOCK  = 3'b010;
 
   logic [63:0]     threshold;
@@ -66,14 +67,16 @@ module secy_pn_event (
   // Register decode
   // --------------------------------------------------------------------------
 
+  logic [5:0] word;
   logic       write_threshold_low;
   logic       write_threshold_high;
   logic       write_clear;
   logic [7:0] clear;
 
-  assign write_threshold_low  = access_valid && access_write && (access_offset == THRESH_LO);
-  assign write_threshold_high = access_valid && access_write && (access_offset == THRESH_HI);
-  assign write_clear          = access_valid && access_write && (access_offset == EVENT_CLEAR);
+  assign word                 = access_offset[7:2];
+  assign write_threshold_low  = access_valid && access_write && (word == THRESH_LO);
+  assign write_threshold_high = access_valid && access_write && (word == THRESH_HI);
+  assign write_clear          = access_valid && access_write && (word == EVENT_CLEAR);
   assign clear                = write_clear ? access_write_data[7:0] : 8'd0;
 
   // --------------------------------------------------------------------------
@@ -127,7 +130,7 @@ module secy_pn_event (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold_read_high <= '0;
-    end else if (read && (access_offset == THRESH_LO)) begin
+    end else if (read && (word == THRESH_LO)) begin
       threshold_read_high <= threshold[63:32];
     end
   end
@@ -135,14 +138,14 @@ module secy_pn_event (
   always_ff @(posedge clk) begin
     access_read_data <= 32'd0;
     if (read) begin
-      if (access_offset == THRESH_LO) begin
+      if (word == THRESH_LO) begin
         access_read_data <= threshold[31:0];
-      end else if (access_offset == THRESH_HI) begin
+      end else if (word == THRESH_HI) begin
         access_read_data <= threshold_read_high;
-      end else if (access_offset == EVENT_OVERFLOW) begin
+      end else if (word == EVENT_OVERFLOW) begin
         access_read_data <= {24'd0, overflow};
-      end else if (access_offset[7:5] == EVENT_SA_BLOCK) begin
-        access_read_data <= {pending[access_offset[4:2]], 21'd0, event_sa[access_offset[4:2]]};
+      end else if (word[5:3] == EVENT_SA_BLOCK) begin
+        access_read_data <= {pending[word[2:0]], 21'd0, event_sa[word[2:0]]};
       end
     end
   end
