@@ -357,9 +357,11 @@ Unmapped address                 Completes without a wait state, ``pslverr`` 1, 
 Write to a read-only register    Completes normally and is ignored.
 ===============================  ==========================================================
 
-The core counts as in reset from the time its synchronized reset is asserted
-until ``pclk`` has seen it released. After each core access, each error and
-the release of ``presetn`` the bridge waits 4 ``pclk`` cycles and for the
+The core counts as in reset from the time ``pclk`` sees its synchronized reset
+asserted until ``pclk`` has seen it released. The core holds a reset flag until
+``pclk`` has answered it, so a reset of a single ``clk`` cycle is seen too.
+After each core access, each error, the release of ``presetn`` and the end of
+a core reset the bridge waits 4 ``pclk`` cycles and for the
 core's busy flag to clear before it starts the next core access, so a core
 access that closely follows another has more wait states. The most are taken
 by the first core access after the release of ``presetn``.
@@ -520,23 +522,31 @@ MBIST command   0      command   Captures the command. Update-DR with 1 sets it,
                                                                                      Test-Logic-Reset
 MBIST status    0      done      The last run has finished                           0, by ``rst_n``
 MBIST status    1      busy      A run is in progress                                0, by ``rst_n``
-MBIST status    17:2   fail      Bit 2 + i: SRAM i failed (section 10.4)             0, by ``rst_n``
-MBIST status    33:18  pass      Bit 18 + i: done is set and SRAM i did not fail     0, by ``rst_n``
+MBIST status    17:2   fail      Bit 2 + i: SRAM i failed (section 10.4). Reads 0    reads 0 after
+                                 while done is 0.                                    ``rst_n``
+MBIST status    33:18  pass      Bit 18 + i: done is set and SRAM i did not fail     reads 0 after
+                                                                                     ``rst_n``
 ==============  =====  ========  ==================================================  ==================
 
 The status is kept in the ``clk`` domain by ``secy_mbist_ctrl``. ``done`` and
 ``busy`` reach the TAP through two-stage synchronizers on ``tck``, and the
 fail and pass fields read 0 while the synchronized ``done`` is low. The fail
-bits change only while ``done`` is low, so a capture never sees them change.
-``trst_n`` does not clear the status, and a status captured after a reset of
-the TAP reports the last run.
+bits change only from the end of a drain to the end of its run, and ``rst_n``
+clears ``done`` and ``busy`` but not the fail bits. A run starts from an
+Update-DR of the command, so the TAP scans another instruction, and sees
+``done`` low, before it can capture the status, and a capture never sees the
+fail bits change. A capture up to two ``tck`` edges after ``rst_n`` can still
+return the last run's status, and a later one returns ``done`` 0 with fail
+and pass 0. ``trst_n`` does not clear the status, and a status captured after
+a reset of the TAP reports the last run.
 
 The rising edge of the command, seen in ``clk`` through a two-stage
 synchronizer, starts a run. It clears ``done`` and sets ``busy``. A rising
 edge of the command during a run is ignored. The fail bits are cleared when
 the drain ends (Specification, section 6.2). At the end of the run ``done`` is
-set, ``busy`` cleared and the fail bits loaded, and they are held until the
-next run or ``rst_n``. A new run needs the command cleared and set again, and
+set, ``busy`` cleared and the fail bits loaded. ``done`` is held until the
+next run or ``rst_n``, and the fail bits until the next drain ends. A new run
+needs the command cleared and set again, and
 a command still set when ``rst_n`` is released starts no run.
 
 10.4 SRAM numbering
@@ -674,10 +684,15 @@ every case.
        ``out_eop``. Frames in flight are lost. A fetch cut by the reset may have
        advanced its SA's word, so its PN can be skipped. A PN that left with a frame
        is never issued again. Rule enables, counters, threshold, pending and overflow
-       bits, ``EVENT_SA``, the PN and threshold capture registers and the MBIST status
-       are cleared. A run in progress is aborted. SRAM contents, rule fields, staging
-       registers and the SC table capture registers keep their values. APB accesses to
-       core registers complete with ``pslverr``. ``pclk`` registers answer normally.
+       bits, ``EVENT_SA``, the PN and threshold capture registers and the MBIST
+       ``done`` and ``busy`` bits are cleared. A run in progress is aborted. The MBIST
+       fail bits are kept and read 0 until the next run ends. SRAM contents, rule
+       fields, staging registers and the SC table capture registers keep their
+       values. APB accesses to core registers complete with ``pslverr``. A core
+       access that the reset meets, however short the reset, completes with
+       ``pslverr`` and read data 0 and is not carried out after the reset. An access
+       still waiting three ``pclk`` cycles after the core entered reset always
+       completes so. ``pclk`` registers answer normally.
      - ``in_ready`` rises within four ``clk`` cycles after ``rst_n`` is sampled
        high. Beats are accepted and dropped until one arrives with ``in_sop``, so a
        beat with ``in_sop`` in the first cycle of ``in_ready`` starts a frame.
@@ -782,8 +797,11 @@ listed below, or the statement that their order is free.
    * - MBIST start and a pending SC table access
      - The access completes before the BIST multiplexers switch.
    * - ``rst_n`` during an APB core access
-     - The access completes with ``pslverr``. Whether a write took effect is free.
+     - The access completes with ``pslverr`` and read data 0, however short the
+       reset. A write takes effect at most once. Whether it took effect before
+       the reset is free, and it is never carried out after the reset.
    * - ``rst_n`` during an MBIST run
-     - The run is aborted and its status cleared. SRAM contents are undefined.
+     - The run is aborted, and ``done`` and ``busy`` are cleared. SRAM contents
+       are undefined.
    * - ``trst_n`` during an MBIST run
      - The run completes and its status is kept.

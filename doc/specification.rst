@@ -716,23 +716,32 @@ Register acknowledge        clk to pclk     Level through a two-stage synchroniz
                                             Read data held stable until the request
                                             falls.
 Core busy                   clk to pclk     Two-stage synchronizer.
-Core reset status           clk to pclk     Two-stage synchronizer.
+Core reset flag             clk to pclk     Two-stage synchronizer and one more
+                                            ``pclk`` stage. Set by ``rst_n`` and held
+                                            until its echo returns.
+Core reset echo             pclk to clk     Two-stage synchronizer.
 Event pending bits (8)      clk to pclk     One two-stage synchronizer each. The bits
                                             are independent levels.
 MBIST command               tck to clk      Level through a two-stage synchronizer.
 MBIST done and busy         clk to tck      Two-stage synchronizer each.
-MBIST fail and pass (32)    clk to tck      Held stable while done is high.
+MBIST fail bits (16)        clk to tck      Changed only from the end of a drain to
+                                            the end of its run. ``rst_n`` clears
+                                            ``done`` alone.
 ==========================  ==============  ===========================================
 
 After the request falls the core can still take it for a few ``clk`` cycles,
 and its busy flag needs two ``pclk`` edges to arrive. The bridge therefore
 waits 4 ``pclk`` cycles and for the synchronized busy flag to fall after each
-completion, each error and the release of ``presetn``, before it raises the
-next request. The MBIST fail bits are cleared when the drain ends, at least
-128 ``clk`` cycles after the start command. A status capture after the start
-command needs an instruction scan, which lasts longer than the two
-synchronizer stages that bring the fall of ``done`` to the TAP, so no capture
-sees the fail bits change.
+completion, each error, the release of ``presetn`` and the end of a core
+reset, before it raises the next request. A request still high when the core
+leaves reset may already have been served, so the core takes a request only
+after it has seen it low.
+
+The MBIST fail bits are cleared when the drain ends, at least 128 ``clk``
+cycles after the start command, and ``rst_n`` clears ``done`` but not the
+fail bits. A status capture after the start command needs an instruction
+scan, which lasts longer than the two synchronizer stages that bring the fall
+of ``done`` to the TAP, so no capture sees the fail bits change.
 
 The constraints bound every path between two clocks to one ``clk`` period
 and check no hold on it. A held bus therefore settles long before its
@@ -1408,7 +1417,10 @@ test=workload        Four ports at full rate, 128-byte frames with SCI on four d
                      banks. Prints ``FIGURE port_mpps`` (goal at least 366) and gives the activity
                      for power.
 test=lengths         Every last-beat byte count of every kind of frame, and long and mixed lengths
-                     up to 1,518 bytes, without SCI, with SCI, with clear VLAN and bypass.
+                     up to 1,518 bytes, without SCI, with SCI, with clear VLAN and bypass. A
+                     20-frame backlog of mixed tags and lengths on one port with three
+                     ``in_valid`` gaps, in which a reserve release follows a lookup floor, and
+                     random mixed lengths and tags, each frame's latency held to 18 cycles.
 test=backpressure    Random ``out_ready`` stalls and ``in_valid`` gaps, within and between frames.
 test=rates           Back-to-back 64-byte protected bursts from idle, continuous 64-byte bypass
                      frames, and streams of one length at a time from 65 to 1,518 bytes, each
@@ -1421,16 +1433,22 @@ test=pn_write        A live SA's PN rewritten across a 32-bit boundary while two
                      events of one and several banks, overflow, clear and ``irq``.
 test=config          Fixed registers and unmapped addresses, every rule register, SC table and PN
                      words, SC table rewrites during lookups, SC table accesses under full-rate
-                     traffic, rule rewrites while frames match them.
+                     traffic, rule rewrites while frames match them. Every core register written
+                     and read at each of the four byte offsets.
 test=rst_n           ``rst_n`` alone at every beat position of a frame, frames after release bypass
                      until rules are enabled, APB core accesses during the reset, a beat and a
-                     register access in the first cycle after release.
+                     register access in the first cycle after release. ``rst_n`` pulses of 1 to 6
+                     cycles at every offset up to 60 cycles after a ``PN_HI`` write, with
+                     traffic on the SA: no PN sent twice, and an access still waiting three
+                     ``pclk`` cycles after the reset ends with ``pslverr``.
 test=resets          ``presetn`` alone in mid-traffic with the core forwarding, ``trst_n`` with
                      ``tck`` running in mid-scan and with ``tck`` stopped.
 test=tap_mbist       TAP instructions, IDCODE after Test-Logic-Reset, BYPASS, MBIST runs on an
                      idle block with port 0's SA table bit 63 stuck at 0 (fail bit 9 and pass
                      ``0xFDFF`` read through the TAP), a core read waiting for a run, ``trst_n``
-                     during a run, a run cut short by ``rst_n``, which clears the status.
+                     during a run, a run cut short by ``rst_n``, which clears ``done``, and status
+                     reads with ``rst_n`` asserted 5 to 80 ns before Capture-DR, which return the
+                     last run's status or the cleared one.
 test=mbist_traffic   MBIST started through the TAP in mid-traffic, all 16 SRAMs passing. No PN is
                      issued twice, frames after the run are dropped as exhausted, traffic resumes
                      after a reload.
