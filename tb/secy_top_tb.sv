@@ -2525,6 +2525,43 @@ module secy_top_tb;
     reg_read(ADDR_IRQ_ENABLE, data);
     if (data[7:0] != 8'h5A)
       fail($sformatf("IRQ_ENABLE %02h, expected 5a", data[7:0]));
+
+    // test_mode with both resets held high, as in capture
+    @(posedge pclk);
+    #1.3;
+    test_mode = 1'b1;
+    env.reg_write(ADDR_IRQ_ENABLE, 32'hFF);
+    env.reg_check(ADDR_ID, " (test_mode)");
+    env.reg_check(rule_address(2, 1, OFFSET_RULE_CTRL), " (test_mode)");
+    apb_sync();
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[7:0] != 8'hFF)
+      fail($sformatf("IRQ_ENABLE %02h with test_mode high, expected ff", data[7:0]));
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[7:0] == 8'h00)
+      fail("no event pending for the irq check with test_mode high");
+    if (irq !== 1'b1)
+      fail("irq low with test_mode high and an enabled event pending");
+
+    // presetn with test_mode high bypasses the synchronizer, so irq must
+    // fall at the first pclk edge that samples it low
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #(HOLD_NS);
+    if (irq !== 1'b0)
+      fail("irq still high one pclk edge after presetn fell with test_mode high");
+    repeat (3) @(posedge pclk);
+    #0.7;
+    presetn = 1'b1;
+    @(posedge pclk);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("IRQ_ENABLE %02h after presetn with test_mode high, expected 00", data[7:0]));
+    @(posedge pclk);
+    #1.3;
+    test_mode = 1'b0;
     env.reg_write(ADDR_IRQ_ENABLE, 32'h0);
     env.reg_check(rule_address(2, 1, OFFSET_RULE_CTRL), " (rule kept through presetn)");
     env.reg_write(ADDR_EVENT_CLEAR, 32'hFF);
