@@ -84,6 +84,11 @@ names  = ["penable"]
 reason = "the APB slave starts each transfer on psel alone and ends it with pready, so that a setup phase in the last cycles of presetn is still answered"
 
 [[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are decoded by word, and the interface ignores the byte offset of paddr"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches at each partition join and at the pclk-to-clk change, transparent while the launching clock is low"
@@ -118,8 +123,8 @@ reason = "IEEE 1149.1 test reset, which clears the TAP state, instruction and MB
 # Configuration bridge, pclk to clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.request*", "u_bridge.reset_seen*"]
-reason = "request level of the configuration bridge, and its echo of a core reset that clears the core's reset flag"
+from   = ["u_bridge.request*", "u_bridge.error"]
+reason = "request level of the configuration bridge, and its echo of a core reset that clears the core's reset flag (the register reset_seen, which synthesis names after the error output that it drives)"
 
 [[crossing]]
 scheme = "qualified"

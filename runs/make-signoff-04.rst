@@ -1,0 +1,91 @@
+=====================================================================
+Run make-signoff-04: the four RTL mends laid out at both levels
+=====================================================================
+
+Both levels built again from empty build folders on a new machine of the
+same kind (2.6 GHz Xeon, 15 cores, 47 GB), after the mends of the beat FIFO's
+schedule, the configuration bridge, the MBIST status and the event register
+decode. The partition was built by ``make port-final`` in a clone of commit
+9fc2e28 (the beat FIFO mend and the flow margins taken out), 17:40 to 20:06
+UTC. The clone was then moved to commit acab8af, which changes no file that
+the partition's flow reads, and ``make signoff TOP_CORES=10
+SIGNOFF_FLAGS=--record`` ran from there with the partition up to date. The
+clone sat beside the locked limits, so sign-off's ``lock`` check ran. The
+partition is port-route-20 and the top top-route-10 in the run table.
+
+1. Changes since make-signoff-03
+================================
+
+* RTL, each with the bench test that failed before it: the beat FIFO drops a
+  reserve release that a schedule floor has absorbed (lengths run, frame 20
+  of the backlog sequence left after 19 cycles); the bridge holds a core
+  reset until ``pclk`` answers it and takes a request only after seeing it
+  low (rst_n run, a PN sent twice); the MBIST fail bits are kept through
+  ``rst_n`` (tap_mbist run, a failing run read as a pass); the event
+  registers ignore ``paddr[1:0]`` (config run).
+* Constraints and flow: the flow margin on the frame inputs
+  (``FLOW_INPUT_MARGIN``) is gone from both levels.
+* The beat FIFO gains 16 absorbed flags, so the partition has 13,665
+  registers (13,649 before).
+
+2. Partition build (port-route-20)
+==================================
+
+``port-final`` took 8,761 s on 12 threads, the detailed route 1 h 44 min
+(eight iterations: 15,445, 3,010, 2,428, 58, 3, 1, 1 and 0 violations;
+peak 23.8 GB). For most of the detailed route, function runs of the mends
+and a CI run took three to six more threads.
+
+=====================  ===============  ================================
+Stage                  make-signoff-03  this run
+=====================  ===============  ================================
+tree, setup (flow)     n/a              -2.8 ps
+global route, setup    -14.7 ps         -23.5 ps (117 endpoints)
+routed, before ECO     -12.3 ps         -32.1 ps
+after route ECO        -2.3 ps          -20.6 ps, hold +2.3 ps
+sign-off setup, SS     -5.3 ps          -20.9 ps (83 endpoints)
+=====================  ===============  ================================
+
+The global-route figure was read in a session of its own on
+``5_1_grt.odb`` with the constraints sourced again: every failing endpoint
+starts at ``out_ready``, 112 in the beat FIFO's select copies and 5 in the
+read pointer. The flow's own report read -49.6 ps there, because the
+constraints written after the tree keep the reference register that the
+tree stage picked (an entry register at 357 ps), later than the mean of the
+routed clock. The route ECO swapped 150 cells faster and 2 slower and set
+41 capture clock leaves one flavour slower; SLVT 15.60% of 46,872 cells.
+
+The worst path at sign-off (``func``, SS): ``out_ready`` arrives 630 ps
+after the reference register's late clock (308.9 ps), passes the input
+buffer, a BUFx3, three more buffers over about 100 um to the read enable's
+AO21 at x = 87 um, a BUFx6f and the copy's AO22, and reaches the D pin
+242 ps after the pin. The copy's early clock arrives at 291.7 ps through
+its select-skew buffer. The copies lie near the middle of the partition,
+between the slices whose read multiplexers they drive, while ``out_ready``
+enters at the east edge (x = 184 um). In make-signoff-03 the worst
+``out_ready`` paths ended at the output lanes instead, with the copies
+inside the budget.
+
+3. Partition sign-off
+=====================
+
+``signoff run signoff/secy_port.toml -j 5 --record`` inside ``make
+signoff`` (2,361 s): **SIGNOFF FAIL, 26 checks passed, failed: clocks,
+open: slack**.
+
+* setup -20.9 ps at SS in ``func``, ``capture`` and ``mbist``, 83 of
+  27,695 endpoints, 0.805 ns in all, from ``out_ready`` into the select
+  copies (the pending row of the time, written for -5.3 ps, covered it);
+* clock-pin slew 70.7 ps at TT (at most 60 ps) at one pin of 13,665,
+  ``u_tag_builder/g_carry[10].u_lane/value[0]``. The flip-flop stands
+  32 um east of its leaf buffer ``clkbuf_leaf_170_clk_regs``, whose other
+  loads are beside the buffer. The route ECO's slew round reads the
+  Liberty limits (``report_check_types -max_slew``), not the 60 ps limit on
+  clock pins at TT.
+
+Other figures: hold +5.2 ps (FF), +10.0 ps (TT), +12.9 ps (SS); port skew
+22.8 ps (at most 45.5 ps); utilization 55.05%; power 23.81 mW; IR drop
+0.314% (2.20 mV); bench first-beat latency 18 cycles and 366.7 Mpps;
+coverage 100% of lines and 99.6% of branches; DRC, LVS, routing,
+electrical, equivalence, crossings, gate level and mutants pass. Both
+misses are now pending rows with their figures.

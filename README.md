@@ -101,9 +101,15 @@ layout pictures, and `rumur` (Debian) for the Murphi models.
 both levels, the partition's flow through placement with early sign-off, the
 floorplan and scan check with its self-test, the top's synthesis with early
 sign-off, and the four-state simulation on both synthesized netlists with its
-self-test. From a clean clone with an empty HOME, `.ci/run` passed at
-commit cfa83e2 in 11.6 minutes on this machine; the commit after it changes
-only this file.
+self-test. The floorplan and scan check traces the placed partition's 16
+scan chains: their count, each whole chain's length against the stitch
+length and the 5% window, the short segment against what the top's mixed
+chains need (from the top's synthesized flip-flop count), and no chain
+ending on a synchronizer's first stage. The top's own 64 chains and their
+lockup latches are traced only in `make signoff` (`make scan-chains`),
+since CI does not place the top. From a clean clone with an empty HOME,
+`.ci/run` passed at commit acab8af in 18.2 minutes on this machine, while a
+partition's detailed route took 12 of its 15 cores.
 
 ## Make targets
 
