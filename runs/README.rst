@@ -62,6 +62,9 @@ top-route-08   secy_top   final (30)    +7.5         0         +8.5       0     
 port-route-19  secy_port  global (31)   -14.7        -21.0     n/a        0         n/a     core 16,647
 port-route-19  secy_port  final (32)    -5.3         -0.050    -28.7      0         0       9,079 cells+macros, 54.90%
 top-route-09   secy_top   final (33)    0.0          0         -5.9       0         0       die 87,085
+port-route-20  secy_port  global (34)   -23.5        -1.27     n/a        0         n/a     core 16,647
+port-route-20  secy_port  final (35)    -20.9        -0.805    +5.2       0         0       9,164 cells+macros, 55.05%
+top-route-10   secy_top   final (36)    +4.8         0         +7.2       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -148,4 +151,12 @@ whole sign-off run inside that make signoff (setup at SS, hold in shift at
 SS, worst over the four modes): SIGNOFF FAIL on slack; at 59d1b1e the same
 database leaves only the setup miss. (33) The top's whole sign-off run
 inside that make signoff (setup at SS, hold at FF): SIGNOFF FAIL on slack
-and levels.
+and levels. (34) Built by ``make port-final`` at 9fc2e28 (run make-signoff-04):
+the global route after its repair, read in a session of its own with the
+constraints sourced again (the flow's report read -49.6 ps against the
+reference register that the tree stage picked). (35) The partition's whole
+sign-off inside ``make signoff`` at acab8af (setup at SS, hold at FF, worst
+over the four modes): SIGNOFF FAIL on clocks (one clock pin's slew), open
+on slack. (36) The top's whole sign-off inside that make signoff (setup at
+SS, hold at FF): SIGNOFF FAIL on structure, crossings, slack (the earlier
+run's pending rows), electrical and levels.

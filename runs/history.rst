@@ -507,3 +507,77 @@ The README's status section at commit 1d6ab4c, as it stood.
      (DRC not run on it).
    - Flat timing, `check-ir` over both levels, the hand-off of the top's
      GDS; `make signoff` within 6 hours on this machine; release 1.0.
+
+
+===================================================
+Status at commit 6343499, after run make-signoff-03
+===================================================
+
+The README's status section at commit 6343499, as it stood.
+
+Nothing is signed off at the head of main, and release 1.0 has not been
+made.
+
+- **Last signed-off builds** (commit abd3449, built by hand stage by stage):
+  **SIGNOFF PASS** at `secy_port` (run port-route-18, 28 checks) and at
+  `secy_top` (run top-route-08, 29 checks). The table below gives their
+  figures. Flat timing of both levels together failed on them (setup
+  -12.4 ps at SS, hold -3.8 ps at FF, boundary arrival 60.6 ps against
+  45.5 ps).
+- **make signoff at 62f99c4** (`runs/make-signoff-03.rst`, one command from
+  a clean clone, with the constraint changes of a7ea097 and 62f99c4 for
+  flat timing): `secy_port` SIGNOFF FAIL on slack (setup -5.3 ps at SS
+  from `out_ready` into the output lanes; shift-mode hold -28.7 ps at the
+  PN response pins, which 59d1b1e fixes in the constraints, leaving only
+  the setup miss on the same database); `secy_top` SIGNOFF FAIL on slack
+  (hold -5.9 ps at FF from `p3_out_ready`) and levels. Flat timing: setup
+  -21.5 ps, hold -11.8 ps at FF, boundary arrival 67.6 ps; the band-input
+  classes are gone, the `out_ready` class is worse. `check-targets`,
+  `check-ir` (2.632% / 2.618% over both levels), `scan-shift` and `xsim`
+  and `handoff` pass on the run's databases. The whole command took
+  4 h 30 min: the partition 2 h 6 min to GDS, the top 1 h 24 min beside
+  the partition's sign-off (36 min), the top's sign-off 26 min, the own
+  checks 34 min. With the pending rows of the head, the partition's
+  database reads SIGNOFF OPEN (open: slack).
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| port throughput, 128-byte frames | at least 366 Mpps | 366.7 Mpps | port-route-18 sign-off, bench | 0b5b42b |
+| first beat in to first beat out | at most 18 cycles | 18 cycles | same | 0b5b42b |
+| bench, mutants, coverage | all pass; 85% and 70% caught; 90% line and branch | pass at both levels | port-route-18, top-route-08 sign-off | 0b5b42b, abd3449 |
+| outline | die at most 17,250 um2 (partition), 87,100 um2 (top) | 17,243 um2 and 87,085 um2 | same | 0b5b42b, abd3449 |
+| partition utilization | 54% at sign-off | 54.89% | port-route-18 sign-off | 0b5b42b |
+| partition setup, SS | no violation | +2.2 ps | same | 0b5b42b |
+| partition hold, FF | no violation | +5.3 ps | same | 0b5b42b |
+| partition clocks | clock-pin slew 60 ps at TT, port skew 45.5 ps | 33.4 ps; 32.4 ps | same | 0b5b42b |
+| partition electrical, routing, DRC, LVS | no violation | met | same | 0b5b42b |
+| static IR drop | 0.4% partition, 2.0% top, 3% both at 1.25 times the power | partition 0.288% VDD, 0.318% VSS; top 1.754% VDD, 1.741% VSS; both 2.552% VDD, 2.574% VSS | port-route-18, top-route-08 sign-off; `make check-ir` on them | 0b5b42b, abd3449 |
+| top setup and hold | no violation | setup +7.5 ps (SS); hold +8.5 ps (FF) | top-route-08 sign-off | abd3449 |
+| top clocks | clock-pin slew 60 ps at TT | 40.8 ps | same | abd3449 |
+| top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
+| flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
+| flat timing, head of main | same | setup -21.5 ps at SS, hold -11.8 ps at FF; boundary arrival 67.6 ps; every driver annotated | make-signoff-03, `make -j4 flat-sta` | 62f99c4 |
+| detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
+| `make signoff` time | within 6 hours | 4 h 30 min, one command from a clean clone (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, the top's sign-off 26 min, own checks 34 min) | make-signoff-03 | 62f99c4 |
+| SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
+
+What is open, with its figure and cause in `signoff/pending` and the run
+records:
+
+- Partition setup at `out_ready` (-5.3 ps in make-signoff-03, +2.2 ps in
+  port-route-18): the specification's 590 ps on `out_ready` leaves 252 ps
+  for a buffer tree to about 600 hold enables. Three attempts are listed
+  in `signoff/pending`.
+- Flat timing, in classes (`runs/make-signoff-03.rst`, sections 1 and 7):
+  paths from the frame inputs, which flat timing reads about 27 ps worse
+  than the partition alone; the top's hold at `p*_out_ready`; and the
+  partitions' registers 17 to 39 ps after the top's in flat timing, where
+  the balance read 5.2 ps from the views. Next: take the flow margins on
+  the frame inputs out again (they did not help the partition and took
+  the top's hold room), trim the balance again in the top's route ECO (the
+  routed trunk reaches `u_port3` 21 ps after `u_port0` in flat timing,
+  where the global-route trim read them level), and give the `out_ready`
+  lanes time from the clock within the port skew limit.
+- One `make signoff` that passes from a clean clone at one commit, and
+  release 1.0. make-signoff-03 ran the whole command in 4 h 30 min, within
+  the 6 hours.

@@ -89,3 +89,31 @@ Other figures: hold +5.2 ps (FF), +10.0 ps (TT), +12.9 ps (SS); port skew
 coverage 100% of lines and 99.6% of branches; DRC, LVS, routing,
 electrical, equivalence, crossings, gate level and mutants pass. Both
 misses are now pending rows with their figures.
+
+A trial after the sign-off, on this run's placement and not kept: the
+select copies clocked through two buffers (``register_balance.tcl``, as
+before a7ea097), rebuilt from ``3_place.odb`` through global routing on four
+threads. The tree put the copies at 352.5 to 366.4 ps at SS (335.0 to
+348.8 ps with one buffer). At global route, read in a session of its own,
+``out_ready`` setup went from -23.5 to -12.9 ps (43 endpoints against 117):
+the read pointer, which has no skew buffer, is now the worst (-12.9 ps),
+the copies -9.9 ps. Hold from ``out_ready`` read at least +12.9 ps. One
+copy's clock read 419.7 ps, which the port skew limit (45.5 ps from the
+mean) would not allow, so the trial is a direction, not a fix.
+
+4. Top build (top-route-10)
+===========================
+
+``top-final`` took 4,615 s on 10 threads, beside the partition's sign-off
+for its first 39 minutes: placement, the tree (6 min) and global route
+(8 min), detailed route 42 min (15 iterations: 9,171, 2,589, 2,394, 462,
+232, 206, 205, 189 three times, 24, 23, 21, 21 and 0 violations; peak
+17.0 GB). Without the flow margin the trim after global routing set three
+balance buffers and the pin buffers of ``u_port1`` and ``u_port2`` to SLVT
+and read the partitions' registers within 7.1 ps of the top's at slow and
+fast. The route ECO read setup -20.0 ps and hold +4.3 ps on the routed top
+and left setup +4.3 ps and hold +4.3 ps (89 cells faster; SLVT 14.26% of
+28,257 cells). It left one pin over its slew limit, ``u_port3/scan_in[15]``
+at 177.2 ps against the view's 80 ps: its driver, the repeater
+``wire8415`` (BUFx24, SLVT), stands about 108 um south of the pin, and a
+threshold swap changes no wire.

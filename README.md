@@ -10,9 +10,9 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 ![secy_port routed](runs/secy_port_final.png)
 
-*secy_port routed and filled (run port-route-18): the two SC-table SRAMs at
+*secy_port routed and filled (run port-route-20): the two SC-table SRAMs at
 the north edge, packet input on the west edge, cipher output on the east
-edge. The top's picture is `runs/secy_top_final.png` (run top-route-08).*
+edge. The top's picture is `runs/secy_top_final.png` (run top-route-10).*
 
 ## Status
 
@@ -22,24 +22,27 @@ made.
 - **Last signed-off builds** (commit abd3449, built by hand stage by stage):
   **SIGNOFF PASS** at `secy_port` (run port-route-18, 28 checks) and at
   `secy_top` (run top-route-08, 29 checks). The table below gives their
-  figures. Flat timing of both levels together failed on them (setup
-  -12.4 ps at SS, hold -3.8 ps at FF, boundary arrival 60.6 ps against
-  45.5 ps).
-- **make signoff at 62f99c4** (`runs/make-signoff-03.rst`, one command from
-  a clean clone, with the constraint changes of a7ea097 and 62f99c4 for
-  flat timing): `secy_port` SIGNOFF FAIL on slack (setup -5.3 ps at SS
-  from `out_ready` into the output lanes; shift-mode hold -28.7 ps at the
-  PN response pins, which 59d1b1e fixes in the constraints, leaving only
-  the setup miss on the same database); `secy_top` SIGNOFF FAIL on slack
-  (hold -5.9 ps at FF from `p3_out_ready`) and levels. Flat timing: setup
-  -21.5 ps, hold -11.8 ps at FF, boundary arrival 67.6 ps; the band-input
-  classes are gone, the `out_ready` class is worse. `check-targets`,
-  `check-ir` (2.632% / 2.618% over both levels), `scan-shift` and `xsim`
-  and `handoff` pass on the run's databases. The whole command took
-  4 h 30 min: the partition 2 h 6 min to GDS, the top 1 h 24 min beside
-  the partition's sign-off (36 min), the top's sign-off 26 min, the own
-  checks 34 min. With the pending rows of the head, the partition's
-  database reads SIGNOFF OPEN (open: slack).
+  figures. Flat timing of both levels together failed on them.
+- **Head of main: the RTL mends laid out** (`runs/make-signoff-04.rst`).
+  Four RTL faults are mended, each with the bench test that failed before
+  it: a short `rst_n` replayed a served core write (PNs sent twice), a
+  frame behind a backlog left 19 cycles after entering, `rst_n` before
+  Capture-DR turned a failing MBIST run into a pass, and the event
+  registers decoded `paddr[1:0]`. Both levels were built again on a new
+  machine: the partition by `make port-final` at 9fc2e28 (run
+  port-route-20), the top and every sign-off and own check by `make
+  signoff` at acab8af with the partition up to date (top-route-10).
+  - `secy_port`: SIGNOFF FAIL, 26 checks passed. Open: setup -20.9 ps at
+    SS from `out_ready` into the beat FIFO's select copies. Failed: the
+    clock-pin slew, 70.7 ps at TT (at most 60 ps) at one flip-flop placed
+    32 um from its leaf buffer. Both are pending rows of the head.
+  - `secy_top`: SIGNOFF FAIL, 24 checks passed. Setup +4.8 ps and hold
+    +7.2 ps (FF) are met. Failed: slew 177.2 ps at `u_port3/scan_in[15]`
+    (at most 80 ps), a pending row of the head; `structure` and
+    `crossings`, on the unread `paddr[1:0]` and the netlist name of the
+    bridge's reset echo, which 5b53f67 lists (both pass there with `--only
+    structure,crossings` on the same database); `slack`, only on the
+    pending hold rows of the earlier run, now removed; and `levels`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -65,23 +68,21 @@ made.
 What is open, with its figure and cause in `signoff/pending` and the run
 records:
 
-- Partition setup at `out_ready` (-5.3 ps in make-signoff-03, +2.2 ps in
-  port-route-18): the specification's 590 ps on `out_ready` leaves 252 ps
-  for a buffer tree to about 600 hold enables. Three attempts are listed
-  in `signoff/pending`.
-- Flat timing, in classes (`runs/make-signoff-03.rst`, sections 1 and 7):
-  paths from the frame inputs, which flat timing reads about 27 ps worse
-  than the partition alone; the top's hold at `p*_out_ready`; and the
-  partitions' registers 17 to 39 ps after the top's in flat timing, where
-  the balance read 5.2 ps from the views. Next: take the flow margins on
-  the frame inputs out again (they did not help the partition and took
-  the top's hold room), trim the balance again in the top's route ECO (the
-  routed trunk reaches `u_port3` 21 ps after `u_port0` in flat timing,
-  where the global-route trim read them level), and give the `out_ready`
-  lanes time from the clock within the port skew limit.
+- Partition setup at `out_ready`: -20.9 ps in make-signoff-04, -5.3 ps in
+  make-signoff-03, +2.2 ps in port-route-18. The specification's 590 ps
+  leaves the partition 252 ps, and this run placed the beat FIFO's select
+  copies about 100 um from the `out_ready` pin. Four attempts are listed.
+  A trial with the copies clocked through two buffers read -12.9 ps at
+  global route (against -23.5 ps), with the read pointer then the worst;
+  the next attempt gives the read pointer the same skew and holds every
+  copy within the port skew limit.
+- Partition clock-pin slew at one flip-flop (70.7 ps at TT) and the top's
+  slew at `u_port3/scan_in[15]` (177.2 ps): both want a routing change in
+  the route ECO (a nearer leaf, a repeater halfway), which the stage does
+  not make yet, since it only swaps threshold flavours.
+- Flat timing (`runs/make-signoff-03.rst`, sections 1 and 7).
 - One `make signoff` that passes from a clean clone at one commit, and
-  release 1.0. make-signoff-03 ran the whole command in 4 h 30 min, within
-  the 6 hours.
+  release 1.0.
 
 Earlier status sections are kept in `runs/history.rst`.
 
