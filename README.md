@@ -109,8 +109,9 @@ chains need (from the top's synthesized flip-flop count), and no chain
 ending on a synchronizer's first stage. The top's own 64 chains and their
 lockup latches are traced only in `make signoff` (`make scan-chains`),
 since CI does not place the top. From a clean clone with an empty HOME,
-`.ci/run` passed at commit acab8af in 18.2 minutes on this machine, while a
-partition's detailed route took 12 of its 15 cores.
+`.ci/run` passed at commit 5b53f67 in 14.3 minutes on this machine, beside
+the own checks of a `make signoff`; the commits after it change only the
+README, the run records and pictures, and the pending rows.
 
 ## Make targets
 
