@@ -117,3 +117,62 @@ and left setup +4.3 ps and hold +4.3 ps (89 cells faster; SLVT 14.26% of
 at 177.2 ps against the view's 80 ps: its driver, the repeater
 ``wire8415`` (BUFx24, SLVT), stands about 108 um south of the pin, and a
 threshold swap changes no wire.
+
+5. Top sign-off
+===============
+
+``signoff run signoff/secy_top.toml -j 10 --record`` (1,352 s): **SIGNOFF
+FAIL, 24 checks passed, failed: structure, crossings, slack, electrical,
+levels**.
+
+* ``structure``: ``paddr[0]`` and ``paddr[1]`` are unread inputs. The event
+  registers now decode by word, so nothing reads the byte offset, as the
+  interface specifies. Commit 5b53f67 lists them under ``[[allow]]``.
+* ``crossings``: the bridge's echo of a core reset (``reset_seen``) reaches
+  the netlist as ``u_bridge.error``, after the output that it drives, so
+  the entry written for ``u_bridge.reset_seen*`` matched nothing and the
+  crossing was unlisted. Commit 5b53f67 names the flip-flop as synthesis
+  does. With both entries, ``signoff run --only structure,crossings`` on
+  this run's database passes.
+* ``slack``: setup +4.8 ps (SS) and hold +7.2 ps (FF) are met. The check
+  failed only because the earlier run's pending hold rows had nothing left
+  under them; 5b53f67 removes them.
+* ``electrical``: slew 177.2 ps at SS (at most 80 ps) at
+  ``u_port3/scan_in[15]`` in every mode (section 4).
+* ``levels``: the partition's report says FAIL.
+
+Other figures: IR drop 1.764% on VDD (12.3 mV; at most 2.0%), clock-pin
+slew 17.9 ps, port skew 22.8 ps, power 170.2 mW, utilization 86.5% of the
+core with the partitions, DRC, LVS, routing, clocks, gate level, bench
+(17 runs), coverage (99.3% of lines, 96.6% of branches) and mutants pass.
+One mutant survived, the APB reset bypass stuck asserted in test mode;
+commit 3e26b8f adds the bench check that catches it, after this run's
+commit.
+
+6. Flat timing and the own checks
+=================================
+
+``make flat-sta`` (1,704 s) on this run's sign-off netlists and parasitics,
+every driver annotated:
+
+=====================  ====================  ==================================
+Item                   make-signoff-03       this run
+=====================  ====================  ==================================
+setup, SS              -21.5 ps, -8.52 ns    -33.4 ps, -7.19 ns
+hold, SS               -4.0 ps               +9.8 ps
+hold, FF               -11.8 ps              +1.2 ps
+boundary arrival, SS   45.8 to 67.6 ps       38.2 to 48.9 ps (``u_port3``)
+boundary skew, SS      17.0 to 38.8 ps       9.3 to 20.4 ps
+=====================  ====================  ==================================
+
+Flat hold now passes, and the partitions' registers lie within 20.4 ps of
+the top's. The setup miss is the partition's own miss at ``out_ready``
+with the derate over the top's clock insertion on top of it. Only
+``u_port3``'s select copies arrive beyond the limit, 3.4 ps over.
+
+``check-targets`` passed (18 of 18): utilization 55.05%, SLVT 15.60% in the
+partition and 14.26% at the top, both channels 5.46 um. ``check-ir``
+passed: 2.564% on VDD and 2.543% on VSS over both levels at 1.25 times the
+workload's power (at most 3%). ``scan-shift`` traced and shifted 64 chains
+in 1,174 cycles (60 chains of 905 flip-flops, and the four mixed chains of
+917 and 918). ``xsim`` found every control output known after reset.

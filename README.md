@@ -43,6 +43,12 @@ made.
     bridge's reset echo, which 5b53f67 lists (both pass there with `--only
     structure,crossings` on the same database); `slack`, only on the
     pending hold rows of the earlier run, now removed; and `levels`.
+  - Own checks on the run's databases: flat timing fails on setup
+    (-33.4 ps at SS, from the partition's `out_ready` miss) and on one
+    boundary arrival (48.9 ps at `u_port3`'s select copies, at most 45.5),
+    while flat hold now passes (+1.2 ps at FF) and boundary skew passes.
+    `check-targets`, `check-ir` (2.564% / 2.543% over both levels),
+    `scan-shift` (64 chains) and `xsim` pass.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -60,7 +66,7 @@ made.
 | top clocks | clock-pin slew 60 ps at TT | 40.8 ps | same | abd3449 |
 | top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
 | flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
-| flat timing, head of main | same | setup -21.5 ps at SS, hold -11.8 ps at FF; boundary arrival 67.6 ps; every driver annotated | make-signoff-03, `make -j4 flat-sta` | 62f99c4 |
+| flat timing, head of main | same | setup -33.4 ps at SS; hold +9.8 ps (SS), +1.2 ps (FF); boundary arrival 48.9 ps; every driver annotated | make-signoff-04, `make flat-sta` | acab8af |
 | detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
 | `make signoff` time | within 6 hours | 4 h 30 min, one command from a clean clone (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, the top's sign-off 26 min, own checks 34 min) | make-signoff-03 | 62f99c4 |
 | SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
