@@ -176,3 +176,35 @@ passed: 2.564% on VDD and 2.543% on VSS over both levels at 1.25 times the
 workload's power (at most 3%). ``scan-shift`` traced and shifted 64 chains
 in 1,174 cycles (60 chains of 905 flip-flops, and the four mixed chains of
 917 and 918). ``xsim`` found every control output known after reset.
+
+``handoff`` wrote and checked both levels' views with their manifests.
+
+=====================  ==========
+Step                   Time
+=====================  ==========
+port-final             8,761 s (``make port-final`` at 9fc2e28)
+signoff secy_port      2,361 s
+top-final              4,615 s (beside the partition's sign-off)
+signoff secy_top       1,352 s
+check-targets          5 s, passed
+flat-sta               1,704 s, failed (above)
+check-ir               0 s, passed
+scan-shift             160 s, passed
+xsim                   94 s, passed
+handoff                1,050 s, passed
+=====================  ==========
+
+``make signoff`` ran from 20:13 to 22:43 UTC (2 h 30 min, exit status 1
+from the two sign-off runs and flat timing) with the partition already
+built, so the partition's 2 h 26 min come on top: about 4 h 56 min for
+the whole build, within the 6 hours but not measured as one command.
+
+7. Sign-off again at the head's configuration
+=============================================
+
+The same databases were signed off again from a tree of commit 5b53f67
+(its configuration entries and pending rows, the bench check of 3e26b8f),
+with an output folder of its own beside the locked limits.
+
+* ``secy_port`` (1,970 s): **SIGNOFF OPEN, 26 checks passed, open: slack,
+  clocks**. Every figure equals the first run's.

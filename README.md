@@ -35,7 +35,9 @@ made.
   - `secy_port`: SIGNOFF FAIL, 26 checks passed. Open: setup -20.9 ps at
     SS from `out_ready` into the beat FIFO's select copies. Failed: the
     clock-pin slew, 70.7 ps at TT (at most 60 ps) at one flip-flop placed
-    32 um from its leaf buffer. Both are pending rows of the head.
+    32 um from its leaf buffer. Both are pending rows of the head, and the
+    same database signed off again at 5b53f67 reads **SIGNOFF OPEN** (26
+    passed; open: slack, clocks).
   - `secy_top`: SIGNOFF FAIL, 24 checks passed. Setup +4.8 ps and hold
     +7.2 ps (FF) are met. Failed: slew 177.2 ps at `u_port3/scan_in[15]`
     (at most 80 ps), a pending row of the head; `structure` and
