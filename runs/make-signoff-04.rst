@@ -208,3 +208,27 @@ with an output folder of its own beside the locked limits.
 
 * ``secy_port`` (1,970 s): **SIGNOFF OPEN, 26 checks passed, open: slack,
   clocks**. Every figure equals the first run's.
+* ``secy_top`` (1,682 s): **SIGNOFF OPEN, 27 checks passed, open:
+  electrical, levels**. ``structure``, ``crossings`` and ``slack`` pass
+  with the head's entries, and the mutant check reports no survivor with
+  the bench check of 3e26b8f. ``levels`` is open because the partition's
+  report is.
+
+``runs/signoff.csv`` holds the figures that these two runs recorded
+(``--record``).
+
+8. Outcome and next steps
+=========================
+
+The mends are laid out and both levels read SIGNOFF OPEN at the head's
+configuration, on three pending rows of their own (the partition's
+``out_ready`` setup and one clock pin's slew, the top's slew at
+``u_port3/scan_in[15]``) and the flat timing row. Flat hold and the
+top's hold at ``p*_out_ready`` are clean again without the flow margin.
+
+Next: clock the read pointer with the select copies and give them a second
+skew buffer inside the port skew limit (the trial above), and teach the
+route ECO two routing changes, a nearer leaf for a clock pin over its slew
+limit and a repeater halfway along a data net over its limit, each with an
+incremental route of that net only. Then one ``make signoff`` from a clean
+clone, and the release.

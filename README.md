@@ -38,7 +38,9 @@ made.
     32 um from its leaf buffer. Both are pending rows of the head, and the
     same database signed off again at 5b53f67 reads **SIGNOFF OPEN** (26
     passed; open: slack, clocks).
-  - `secy_top`: SIGNOFF FAIL, 24 checks passed. Setup +4.8 ps and hold
+  - `secy_top`: SIGNOFF FAIL in `make signoff`, 24 checks passed; signed
+    off again at 5b53f67 on the same databases it reads **SIGNOFF OPEN**
+    (27 passed; open: electrical, levels). Setup +4.8 ps and hold
     +7.2 ps (FF) are met. Failed: slew 177.2 ps at `u_port3/scan_in[15]`
     (at most 80 ps), a pending row of the head; `structure` and
     `crossings`, on the unread `paddr[1:0]` and the netlist name of the
