@@ -698,7 +698,11 @@ clock the partitions early at SS and late at FF. The constraints are read again 
 the tree exists, because the port budgets count from the mean clock arrival,
 and only then are setup and hold repaired. Hold repair leaves the buffer tree
 of ``out_ready`` untouched and delays the few short branches instead, because
-every ``out_ready`` setup path crosses that tree.
+every ``out_ready`` setup path crosses that tree. The repair after global
+routing works on that tree again and can leave buffer pairs on it, a buffer
+whose only load is another buffer. Such a buffer isolates no load and adds a
+stage, so the flow removes each one before detailed routing and lets its
+driver drive the second buffer (``flow/common/tree_collapse.tcl``).
 
 5.2 Clock-domain crossings
 --------------------------
