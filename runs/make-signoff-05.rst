@@ -1,0 +1,156 @@
+=====================================================================
+Run make-signoff-05: buffer pairs off the out_ready tree
+=====================================================================
+
+The partition's setup miss at ``out_ready`` (-20.9 ps at SS in
+make-signoff-04) traced to three buffer pairs that the repair after global
+routing left on ``out_ready``'s way into the beat FIFO. Commit 8654826 adds
+``flow/common/tree_collapse.tcl`` after global routing, which removes them.
+The partition was built again from its global route, in a clone of that
+commit whose build folder held make-signoff-04's partition up to the clock
+tree (the same inputs, so the same databases up to there), and the top was
+built again on the new partition's views. The partition is port-route-21
+and the top top-route-11 in the run table.
+
+1. Cause
+========
+
+The beat FIFO mend of make-signoff-04 adds no logic to the ``out_ready``
+path: ``read_enable[k] = read_when_stalled[k] | (out_ready &
+read_when_ready[k])`` is built from registered terms, and the absorbed flags
+feed only the release count and the schedule. Laid out, the path still cost
+20 to 35 ps more than before the mend. The tree below ``out_ready`` in
+port-route-20's routed database (``6_final.odb`` with the flow's final
+parasitics, SS) shows why:
+
+========================  =====================  ============  ==========
+Cell                      Master                 x, y (um)     Loads
+========================  =====================  ============  ==========
+``input585``              BUFx12f SLVT           182.2, 51.3   3
+``rebuffer10734``         BUFx3 SLVT             158.8, 50.0   1 buffer
+``place8839``             BUFx12f SLVT           157.8, 50.0   3 buffers
+``rebuffer10693``         BUFx6f SLVT            111.5, 48.3   1 buffer
+``rebuffer10694``         BUFx4f SLVT            110.9, 48.1   1 buffer
+``place8837``             BUFx12f SLVT           108.3, 48.3   5
+========================  =====================  ============  ==========
+
+``rebuffer10734``, ``rebuffer10693`` and ``rebuffer10694`` each drive one
+BUFx12f and nothing else: they isolate no load, and each adds a stage. On
+the worst path of the partition's sign-off (``func``, SS) they cost 24.3 ps
+(the BUFx3) and 49.4 ps (the BUFx6f with the 46 um wire before it). The ``rebuffer`` names are the resizer's, from
+the repair after global routing, which works on ``out_ready``'s tree once
+``grt_release.tcl`` frees it. The mended netlist gives that repair another
+starting point, and in this build it left these pairs. The databases of
+the build before the mend were not kept, so whether that build had such
+pairs was not read.
+
+The fix is a rule, not a list of names: after global routing and its
+repair, every buffer on the tree below a late input (``HOLD_KEEP_INPUTS``,
+here ``out_ready``) whose only load is another buffer is removed, and its
+driver drives that buffer directly. Inverters and logic are never taken, so
+the function is unchanged. A new pair above a removed buffer is looked for
+again until none is left.
+
+On port-route-20's ``5_1_grt.odb``, read in a session of its own with the
+constraints sourced again and global-route parasitics, the rule removed the
+three buffers and took setup at SS from -23.5 ps (TNS -1,270.6 ps) to
++1.1 ps (TNS 0); no path from ``out_ready`` was left within 10 ps of
+failing, and hold was unchanged.
+
+Not used: an ECO on the routed database. Removing the three buffers from
+``5_2_route.odb`` or ``6_final.odb`` and running ``detailed_route`` after an
+incremental global route re-walks the whole partition (10% of the first
+iteration in 2.5 minutes, as in the full route), found 641 violations in
+existing routing on reading it back, and stopped at DRT-1231 on a flip-flop
+pin that no change touched (``u_beat_fifo/g_store[0].g_entry[10].stored[2]``).
+With the guides of every unchanged net cleared, the same happened. A new
+detailed route from the changed global route costs about as much and is
+what ``make`` builds, so the partition was routed again.
+
+2. Partition build (port-route-21)
+==================================
+
+``make port-final`` in the clone, 03:25 to 05:17 UTC (6,755 s on 12
+threads, from the global route; CI ran beside it on the three other cores
+at low priority). The global route took 13 min 47 s and the hook removed
+the same three buffers as on port-route-20's database. The detailed route
+took 1 h 31 min (nine iterations: 15,298, 3,034, 2,475, 111, 11, 8, 1, 1
+and 0 violations; peak 23.4 GB). Utilization 55%, as before.
+
+=====================  ===============  ===============  ======================
+Stage                  make-signoff-03  make-signoff-04  this run
+=====================  ===============  ===============  ======================
+global route, setup    -14.7 ps         -23.5 ps         -0.3 ps (1 endpoint)
+routed, before ECO     -12.3 ps         -32.1 ps         -7.6 ps
+after route ECO        -2.3 ps          -20.6 ps         -6.6 ps, hold +3.1 ps
+sign-off setup, SS     -5.3 ps          -20.9 ps         -6.8 ps (3 endpoints)
+=====================  ===============  ===============  ======================
+
+The global-route figure was read as before, in a session of its own on
+``5_1_grt.odb`` with the constraints sourced again (the flow's hook read
+-49.6 ps before and -26.5 ps after the removal, against the reference
+register that the tree stage picked). No path from ``out_ready`` into the
+beat FIFO was left within 4.8 ps of failing there. The route ECO swapped
+56 cells faster and 2 slower and set 24 capture clock leaves one flavour
+slower; SLVT 15.39% of 46,869 cells.
+
+On the finished database with the flow's final parasitics (``6_final.odb``
+and ``6_final.spef``, constraints sourced again, SS), setup reads -6.9 ps
+at 5 endpoints, TNS -11.2 ps, and every failing path now ends at the SecTAG
+builder's output empty flags (``u_tag_builder/output_empty[*]``), not in
+the beat FIFO. The worst passes the input buffer, ``rebuffer10650`` (a
+BUFx2 whose only load is the INVx4 ``_1240_`` beside it, 27.3 ps), the
+inverter, two BUFx6f (the second drives 16 loads, 48.8 ps), an AO21 and a
+NAND2 into the flag's D pin. The flag's leaf buffer ``clkbuf_leaf_221``
+also clocks a select-skew buffer, so the route ECO leaves it at its
+flavour.
+
+That buffer is the same kind of fault as the three removed ones, with an
+inverter as its load. Every single-load buffer on ``out_ready``'s tree in
+this run's ``5_1_grt.odb`` stands within 1 um of its load (seven of them:
+``rebuffer10649``, ``10650``, ``10692``, ``10690``, ``10647``, ``10741``
+and ``10784``, each driving one inverter or gate). Removed from that
+database in a session of its own (global-route parasitics, SS), they took
+setup from -0.3 to +8.8 ps. That wider rule has not been laid out: the
+partition's detailed route takes 1.5 hours and the top is built on its
+views, so it is the next attempt.
+
+3. Partition sign-off
+=====================
+
+``make signoff-port SIGNOFF_FLAGS=--record`` in the clone (``signoff run
+signoff/secy_port.toml -j 5 --record``, 2,193 s, beside the top's build):
+**SIGNOFF OPEN, 26 checks passed, open: slack, clocks**. The pending rows
+of 8654826 (written for make-signoff-04) covered both misses.
+
+* setup -6.8 ps at SS in ``func``, ``capture`` and ``mbist``, 3 of 27,695
+  endpoints, 11.0 ps in all, from ``out_ready`` into
+  ``u_tag_builder/output_empty[22]`` and its neighbours (section 2). The
+  beat FIFO's select copies and read pointer, -20.9 ps before, meet.
+* clock-pin slew 70.8 ps at TT (at most 60 ps) at the same pin as before,
+  ``u_tag_builder/g_carry[10].u_lane/value[0]``, 32 um from its leaf
+  buffer; the clock tree is the one of make-signoff-04.
+
+Other figures: hold +5.4 ps (FF), +12.4 ps (TT), +14.1 ps (SS); port skew
+24.2 ps (at most 45.5 ps); utilization 55.05%; power 23.79 mW; IR drop
+0.314% (2.20 mV); bench first-beat latency 18 cycles and 366.7 Mpps;
+coverage 100% of lines and of branches; mutants all caught; DRC (38 of 190
+windows), LVS, routing, electrical, equivalence, crossings and gate level
+pass. Both misses stay pending rows, with this run's figures.
+
+=======================  ===============  ===============  ===============
+Partition sign-off       make-signoff-03  make-signoff-04  this run
+=======================  ===============  ===============  ===============
+setup, SS                -5.3 ps (27)     -20.9 ps (83)    -6.8 ps (3)
+setup, sum of misses     50.5 ps          805 ps           11.0 ps
+hold, FF (func)          +5.5 ps          +5.2 ps          +5.4 ps
+clock-pin slew, TT       37.9 ps          70.7 ps          70.8 ps
+port skew                24.1 ps          22.8 ps          24.2 ps
+=======================  ===============  ===============  ===============
+
+4. Top build (top-route-11)
+===========================
+
+``make top-final TOP_CORES=10`` in the clone began at 05:18 UTC, beside the
+partition's sign-off. Its figures, the top's sign-off, flat timing and the
+own checks follow once they have run.

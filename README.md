@@ -10,7 +10,7 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 ![secy_port routed](runs/secy_port_final.png)
 
-*secy_port routed and filled (run port-route-20): the two SC-table SRAMs at
+*secy_port routed and filled (run port-route-21): the two SC-table SRAMs at
 the north edge, packet input on the west edge, cipher output on the east
 edge. The top's picture is `runs/secy_top_final.png` (run top-route-10).*
 
@@ -23,36 +23,25 @@ made.
   **SIGNOFF PASS** at `secy_port` (run port-route-18, 28 checks) and at
   `secy_top` (run top-route-08, 29 checks). The table below gives their
   figures. Flat timing of both levels together failed on them.
-- **Head of main: the RTL mends laid out** (`runs/make-signoff-04.rst`).
-  Four RTL faults are mended, each with the bench test that failed before
-  it: a short `rst_n` replayed a served core write (PNs sent twice), a
-  frame behind a backlog left 19 cycles after entering, `rst_n` before
-  Capture-DR turned a failing MBIST run into a pass, and the event
-  registers decoded `paddr[1:0]`. Both levels were built again on a new
-  machine: the partition by `make port-final` at 9fc2e28 (run
-  port-route-20), the top and every sign-off and own check by `make
-  signoff` at acab8af with the partition up to date (top-route-10).
-  - `secy_port`: SIGNOFF FAIL, 26 checks passed. Open: setup -20.9 ps at
-    SS from `out_ready` into the beat FIFO's select copies. Failed: the
-    clock-pin slew, 70.7 ps at TT (at most 60 ps) at one flip-flop placed
-    32 um from its leaf buffer. Both are pending rows of the head, and the
-    same database signed off again at 5b53f67 reads **SIGNOFF OPEN** (26
-    passed; open: slack, clocks).
-  - `secy_top`: SIGNOFF FAIL in `make signoff`, 24 checks passed; signed
-    off again at 5b53f67 on the same databases it reads **SIGNOFF OPEN**
-    (27 passed; open: electrical, levels). Setup +4.8 ps and hold
-    +7.2 ps (FF) are met. Failed: slew 177.2 ps at `u_port3/scan_in[15]`
-    (at most 80 ps), a pending row of the head; `structure` and
-    `crossings`, on the unread `paddr[1:0]` and the netlist name of the
-    bridge's reset echo, which 5b53f67 lists (both pass there with `--only
-    structure,crossings` on the same database); `slack`, only on the
-    pending hold rows of the earlier run, now removed; and `levels`.
-  - Own checks on the run's databases: flat timing fails on setup
-    (-33.4 ps at SS, from the partition's `out_ready` miss) and on one
-    boundary arrival (48.9 ps at `u_port3`'s select copies, at most 45.5),
-    while flat hold now passes (+1.2 ps at FF) and boundary skew passes.
-    `check-targets`, `check-ir` (2.564% / 2.543% over both levels),
-    `scan-shift` (64 chains) and `xsim` pass.
+- **Head of main: buffer pairs off the `out_ready` tree**
+  (`runs/make-signoff-05.rst`). The partition's setup miss at `out_ready`
+  (-20.9 ps in make-signoff-04) came from three buffers that the repair
+  after global routing left on the tree into the beat FIFO, each driving
+  only another buffer. The flow now removes such buffers after global
+  routing (`flow/common/tree_collapse.tcl`, 8654826). The partition was
+  routed again from its global route at 8654826 (run port-route-21).
+  - `secy_port`: **SIGNOFF OPEN**, 26 checks passed; open: slack and
+    clocks. Setup reads -6.8 ps at SS (3 endpoints, 11.0 ps in all),
+    now into the SecTAG builder's output empty flags; the beat FIFO's
+    select copies meet. That is 1.5 ps short of the -5.3 ps of
+    make-signoff-03. Clock-pin slew 70.8 ps at TT at one flip-flop 32 um
+    from its leaf buffer (at most 60 ps). Hold +5.4 ps (FF), port skew
+    24.2 ps, IR drop 0.314%.
+  - `secy_top`: being built again on the new partition's views (run
+    top-route-11). Until that lands, the top's figures are those of
+    make-signoff-04 (top-route-10 on the partition of port-route-20):
+    SIGNOFF OPEN at 5b53f67 (27 passed; open: electrical, levels), slew
+    177.2 ps at `u_port3/scan_in[15]`; flat timing -33.4 ps at SS.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -78,15 +67,15 @@ made.
 What is open, with its figure and cause in `signoff/pending` and the run
 records:
 
-- Partition setup at `out_ready`: -20.9 ps in make-signoff-04, -5.3 ps in
-  make-signoff-03, +2.2 ps in port-route-18. The specification's 590 ps
-  leaves the partition 252 ps, and this run placed the beat FIFO's select
-  copies about 100 um from the `out_ready` pin. Four attempts are listed.
-  A trial with the copies clocked through two buffers read -12.9 ps at
-  global route (against -23.5 ps), with the read pointer then the worst;
-  the next attempt gives the read pointer the same skew and holds every
-  copy within the port skew limit.
-- Partition clock-pin slew at one flip-flop (70.7 ps at TT) and the top's
+- Partition setup at `out_ready`: -6.8 ps in make-signoff-05 (-20.9 ps in
+  make-signoff-04, -5.3 ps in make-signoff-03, +2.2 ps in port-route-18).
+  The specification's 590 ps leaves the partition 252 ps. The worst path
+  into the output empty flags still passes a buffer whose only load is the
+  inverter beside it. Removing every such single-load buffer from the
+  `out_ready` tree read -0.3 to +8.8 ps at global route on run
+  port-route-21's database; that wider rule is the next attempt and has
+  not been laid out.
+- Partition clock-pin slew at one flip-flop (70.8 ps at TT) and the top's
   slew at `u_port3/scan_in[15]` (177.2 ps): both want a routing change in
   the route ECO (a nearer leaf, a repeater halfway), which the stage does
   not make yet, since it only swaps threshold flavours.
