@@ -65,6 +65,8 @@ top-route-09   secy_top   final (33)    0.0          0         -5.9       0     
 port-route-20  secy_port  global (34)   -23.5        -1.27     n/a        0         n/a     core 16,647
 port-route-20  secy_port  final (35)    -20.9        -0.805    +5.2       0         0       9,164 cells+macros, 55.05%
 top-route-10   secy_top   final (36)    +4.8         0         +7.2       0         0       die 87,085
+port-route-21  secy_port  global (37)   -0.3         -0.0003   n/a        0         n/a     core 16,647
+port-route-21  secy_port  final (38)    -6.8         -0.011    +5.4       0         0       9,164 cells+macros, 55.05%
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -159,4 +161,9 @@ sign-off inside ``make signoff`` at acab8af (setup at SS, hold at FF, worst
 over the four modes): SIGNOFF FAIL on clocks (one clock pin's slew), open
 on slack. (36) The top's whole sign-off inside that make signoff (setup at
 SS, hold at FF): SIGNOFF FAIL on structure, crossings, slack (the earlier
-run's pending rows), electrical and levels.
+run's pending rows), electrical and levels. (37) Built by ``make port-final`` from the global
+route at 8654826 (run make-signoff-05), where ``tree_collapse.tcl`` removed
+three buffer pairs from ``out_ready``'s tree: the global route read in a
+session of its own as in (34). (38) The partition's whole sign-off at
+8654826 (setup at SS, hold at FF, worst over the four modes): SIGNOFF OPEN
+on slack and clocks.
