@@ -151,6 +151,15 @@ port skew                24.1 ps          22.8 ps          24.2 ps
 4. Top build (top-route-11)
 ===========================
 
-``make top-final TOP_CORES=10`` in the clone began at 05:18 UTC, beside the
-partition's sign-off. Its figures, the top's sign-off, flat timing and the
-own checks follow once they have run.
+``make top-final TOP_CORES=10`` in the clone took 3,939 s (05:18 to 06:24
+UTC), beside the partition's sign-off for its first 37 minutes. The views
+of the new partition differ from make-signoff-04's, so the top was built
+from synthesis: global placement 2 min, the tree 6 min, global route 8 min,
+detailed route 33 min (14 iterations: 9,632, 2,765, 2,627, 456, 273, 243,
+209, 175, 164, 164, 30, 26, 26 and 0 violations; peak 16.9 GB). The trim
+after global routing read the partitions' registers within 10.8 ps of the
+top's at slow and fast. The route ECO read setup -19.1 ps and hold
++2.0 ps on the routed top and left setup -2.0 ps (TNS -3.0 ps) and hold
++6.6 ps (125 cells faster, 5 slower; SLVT 14.24% of 28,461 cells), with no
+pin near its slew limit: ``u_port3/scan_in[15]``, 177.2 ps in
+top-route-10, is now routed differently.
