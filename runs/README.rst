@@ -67,6 +67,7 @@ port-route-20  secy_port  final (35)    -20.9        -0.805    +5.2       0     
 top-route-10   secy_top   final (36)    +4.8         0         +7.2       0         0       die 87,085
 port-route-21  secy_port  global (37)   -0.3         -0.0003   n/a        0         n/a     core 16,647
 port-route-21  secy_port  final (38)    -6.8         -0.011    +5.4       0         0       9,164 cells+macros, 55.05%
+top-route-11   secy_top   final (39)    -2.0         -0.003    +8.7       0         0       die 87,085
 =============  =========  ============  ===========  ========  =========  ========  ======  =========================
 
 (1) Stopped in detailed routing at SRAM pins (DRT-0255); slack at global
@@ -166,4 +167,7 @@ route at 8654826 (run make-signoff-05), where ``tree_collapse.tcl`` removed
 three buffer pairs from ``out_ready``'s tree: the global route read in a
 session of its own as in (34). (38) The partition's whole sign-off at
 8654826 (setup at SS, hold at FF, worst over the four modes): SIGNOFF OPEN
-on slack and clocks.
+on slack and clocks. (39) Built by ``make top-final`` on that partition's views
+(run make-signoff-05); its whole sign-off at 8654826 (setup at SS, hold at
+FF): SIGNOFF FAIL on slack (at ``p3_out_ready``, unlisted then) and
+electrical (a pending row with nothing under it), open on levels.

@@ -163,3 +163,71 @@ top's at slow and fast. The route ECO read setup -19.1 ps and hold
 +6.6 ps (125 cells faster, 5 slower; SLVT 14.24% of 28,461 cells), with no
 pin near its slew limit: ``u_port3/scan_in[15]``, 177.2 ps in
 top-route-10, is now routed differently.
+
+5. Top sign-off
+===============
+
+``make signoff-top SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` in the clone
+(``signoff run signoff/secy_top.toml -j 10 --record``, 1,142 s): **SIGNOFF
+FAIL, 26 checks passed, failed: slack, electrical, open: levels**.
+
+* ``slack``: setup -2.0 ps at SS in ``func``, ``capture`` and ``mbist``,
+  2 of 9,975 endpoints, 3.0 ps in all, from ``p3_out_ready`` into
+  ``u_port3/out_ready``. The port's input buffer ``input2630`` (BUFx2,
+  LVT, 28.3 ps) drives the partition pin; the path is timed from the top's
+  bank register ``g_bank[7].u_bank.write_word[21]`` (clock at 588 ps)
+  against ``u_port3``'s clock pin (273 ps), with the view's setup arc at
+  ``out_ready``, which comes from the partition's own ``out_ready`` paths.
+  Hold +8.7 ps (FF) and +26.9 ps (SS) are met. No pending row covered the
+  miss; it is one now.
+* ``electrical``: nothing fails under the row for ``u_port3/scan_in[15]``,
+  which no longer exceeds its slew limit, so the row is removed.
+* ``levels``: the partition's report says OPEN.
+
+Other figures: IR drop 1.787% (12.5 mV; at most 2.0%), clock-pin slew
+17.5 ps, port skew 23.0 ps, power 170.2 mW, utilization 86.6% of the core
+with the partitions, 28,461 cells; DRC, LVS, routing, clocks, crossings,
+equivalence, gate level, bench (17 runs), coverage (99.3% of lines, 96.8%
+of branches) and mutants (no survivor) pass.
+
+6. Flat timing and the own checks
+=================================
+
+``make -j4 flat-sta`` (306 s, four sessions side by side) on this run's
+sign-off netlists and parasitics, every driver annotated:
+
+=====================  ====================  ====================  ===========================
+Item                   make-signoff-03       make-signoff-04       this run
+=====================  ====================  ====================  ===========================
+setup, SS              -21.5 ps, -8.52 ns    -33.4 ps, -7.19 ns    -28.9 ps, -20.57 ns
+hold, SS               -4.0 ps               +9.8 ps               +22.8 ps
+hold, FF               -11.8 ps              +1.2 ps               +6.8 ps
+boundary arrival, SS   45.8 to 67.6 ps       38.2 to 48.9 ps       35.1 to 43.4 ps (passes)
+boundary skew, SS      17.0 to 38.8 ps       9.3 to 20.4 ps        3.6 to 12.0 ps
+=====================  ====================  ====================  ===========================
+
+Flat setup still fails, by less than in make-signoff-04 but more than the
+-21.5 ps of make-signoff-03. Its worst endpoint is the partition's own:
+``u_port3/u_tag_builder/output_empty[22]`` (-28.9 ps; ``u_port0`` -28.1 ps),
+22 ps beyond the partition alone, as the flat row in the pending file
+describes (the derate over the top's clock insertion ahead of each
+partition). The total grew: a session of its own on the same netlists and
+parasitics (``func``, SS; the check's script with a grouping of every
+failing endpoint appended) gives every failing endpoint's start as a
+``pK_out_ready`` port or a bank response register, and most of the sum as
+``out_ready`` into the output register lanes (389 endpoints in
+``u_port3``, 387 in ``u_port0``, worst -17.2 ps), the carry lanes (125
+each, -18.5 ps) and the descriptor bytes (60, -20.5 ps). Inside the
+partition alone none of them fails (its sign-off misses only at three
+output empty flags). The outer partitions ``u_port0`` and ``u_port3`` fail
+most; ``u_port1`` and ``u_port2`` fail by up to 11.6 ps. The cause of the
+larger sum was not traced further in this run. Flat hold passes at both corners,
+and every boundary arrival is now within the limit.
+
+The other own checks pass: ``check-targets`` (18 of 18: utilization
+55.05%, SLVT 15.39% in the partition and 14.24% at the top, both channels
+5.46 um), ``check-ir`` (2.561% on VDD and 2.626% on VSS over both levels at
+1.25 times the workload's power, at most 3%), ``scan-shift`` (64 chains
+traced and shifted in 1,174 cycles: 60 of 905 flip-flops and the mixed
+chains of 917, 918, 917 and 917) and ``xsim`` (every control output known
+after reset).
