@@ -546,21 +546,25 @@ yet.
 9. Known Limitations
 ====================
 
-The open items of the latest runs are listed below with their figures. Each
-stands in ``signoff/pending``. Both levels' whole sign-off runs pass
-(port-route-18 and top-route-08).
+The open items of the latest runs (make-signoff-05: port-route-21 and
+top-route-11, commit 8654826) are listed below with their figures. Each
+stands in ``signoff/pending``. The last builds whose whole sign-off runs
+passed at both levels are port-route-18 and top-route-08.
 
 ===========================  ==============================================================  =====================
 Item                         Figure                                                          Run
 ===========================  ==============================================================  =====================
-Flat timing                  setup -12.4 ps at SS (TNS -2.37 ns) at ``u_port3``'s            ``make flat-sta`` on
-                             ``u_pn_client/response_exhausted`` and ``u_port2``'s output     port-route-18 and
-                             lanes (-10.0 ps, ``out_ready``); hold -3.7 ps at SS and -3.8    top-route-08
-                             ps at FF at ``u_port0``'s beat FIFO read-select copies;
-                             boundary arrival 53.4 to 60.6 ps after the flat mean at
-                             those copies (at most 45.5 ps); setup at FF met
-Partition setup margin       +2.2 ps at SS, ``out_ready`` into the output register lanes,    port-route-18
-                             met through useful skew of the lanes' clock leaves
+Flat timing                  setup -28.9 ps at SS (TNS -20.57 ns) at ``u_port3``'s           ``make flat-sta`` on
+                             ``u_tag_builder/output_empty[22]``, most of the sum from        port-route-21 and
+                             ``pK_out_ready`` into the output and carry lanes of             top-route-11
+                             ``u_port0`` and ``u_port3``; hold +6.8 ps at FF; boundary
+                             arrival at most 43.4 ps after the flat mean (limit 45.5 ps)
+Partition setup              -6.8 ps at SS, ``out_ready`` into the SecTAG builder's output   port-route-21
+                             empty flags (3 endpoints)
+Partition clock-pin slew     70.8 ps at TT at one flip-flop 32 um from its leaf buffer       port-route-21
+                             (at most 60 ps)
+Top setup                    -2.0 ps at SS, ``p3_out_ready`` into ``u_port3/out_ready``      top-route-11
+                             through the partition's view
 ===========================  ==============================================================  =====================
 
 The top's sign-off reads each partition through its timing view, which
@@ -572,12 +576,11 @@ who times the block through its views should allow for that, or time it
 flat.
 
 The beat FIFO's read-select copies in each partition are clocked late on
-purpose, about 50 to 60 ps after the mean clk arrival at SS in flat timing,
-so that ``out_ready`` reaches them; the output register's lanes and
-empty-flag copies are clocked early, and 35 of their leaf buffers take a
-slower threshold flavour in the route ECO (run port-route-18), 18 of their
-flip-flops a faster one. ``out_ready`` reaches both, and its window between
-the two is what flat timing misses.
+purpose, 35 to 43 ps after the mean clk arrival at SS in flat timing (run
+make-signoff-05), so that ``out_ready`` reaches them; in that run 24 capture
+clock leaves take a slower threshold flavour in the route ECO and 26
+capture flip-flops a faster one. ``out_ready``'s window into the output and
+carry lanes is what flat timing misses.
 
 The SRAM Liberty views have one typical corner only, so every timing figure
 through an SRAM pin is an estimate. The IDCODE carries no manufacturer or

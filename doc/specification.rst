@@ -267,26 +267,18 @@ one AND-OR gate, selected by the load enable and by its inverse, the hold
 enable. Both enables are made in one gate each from ``out_ready`` and their
 own empty flag copies, so that neither is derived from the other. The module
 boundary keeps synthesis from merging that gate into the logic of the next
-value, so ``out_ready`` reaches every D input through two gates. In run
-port-route-11 the output register and the carry lanes made the hold enable
-from the load enable, and ``out_ready`` passed three gates to their D inputs.
-That path set the partition's setup WNS at sign-off (-37.0 ps at SS, into
-``out_bytes``). The release pointer was a plain enabled counter until run
-port-route-13, where synthesis folded ``out_ready`` into the increment's
-carry chain, six gates from the pin (-14.3 ps at global route). The head
-slot copies followed after run port-route-14, whose sign-off read -7.9 ps
-from ``out_ready`` through their rotate enable. The sign-off of run
-port-route-16 read -9.5 ps at SS on the path that remains, from
-``out_ready`` through the NAND2x1 that makes the hold enable of 9 output
-register lanes and drives them at a 77 ps slew. Through the partition's timing
-view the same miss sets the top's setup WNS (-26.8 ps at ``p3_out_ready``, run
-top-route-06). Run port-route-17 meets it on the same route by useful skew:
-the route ECO clocks the lanes' leaf buffers one threshold flavour slower
-(about 9 ps at SS) and gives the capture flip-flops still short of the target
-a faster flavour, so that sign-off read +1.7 ps (section 9.3), and +2.2 ps in
-run port-route-18. The top of run top-route-08 meets it at the top's ports
-(+7.5 ps), while flat timing of both levels still misses it by 10.0 ps
-(Integration notes, section 9). Clock gates in this
+value, so ``out_ready`` reaches every D input through two gates. The
+route ECO clocks the capture registers' leaf buffers one threshold flavour
+slower where their other paths allow (useful skew, about 9 ps at SS), except
+leaves that also clock a select-skew buffer, and gives capture flip-flops
+still short of the target a faster flavour (section 9.3). After global
+routing the flow removes buffer pairs from the ``out_ready`` tree (section
+5.1). With both, the partition's sign-off reads -6.8 ps at SS from
+``out_ready`` into the SecTAG builder's output empty flags (run
+port-route-21), the top reads -2.0 ps at ``p3_out_ready`` through the
+partition's view (run top-route-11), and flat timing of both levels misses by
+28.9 ps (Integration notes, section 9). The runs that led to this form are
+in the run records. Clock gates in this
 place failed setup after the clock tree (run port-cts-01), because the tree
 clocks a gate about 110 ps ahead of the registers that it serves.
 

@@ -37,8 +37,8 @@ Cell                      Master                 x, y (um)     Loads
 ``rebuffer10734``, ``rebuffer10693`` and ``rebuffer10694`` each drive one
 BUFx12f and nothing else: they isolate no load, and each adds a stage. On
 the worst path of the partition's sign-off (``func``, SS) they cost 24.3 ps
-(the BUFx3) and 49.4 ps (the BUFx6f with the 46 um wire before it). The ``rebuffer`` names are the resizer's, from
-the repair after global routing, which works on ``out_ready``'s tree once
+(the BUFx3) and 49.4 ps (the BUFx6f with the 46 um wire before it). The
+``rebuffer`` names are the resizer's, from the repair after global routing, which works on ``out_ready``'s tree once
 ``grt_release.tcl`` frees it. The mended netlist gives that repair another
 starting point, and in this build it left these pairs. The databases of
 the build before the mend were not kept, so whether that build had such
@@ -57,15 +57,17 @@ three buffers and took setup at SS from -23.5 ps (TNS -1,270.6 ps) to
 +1.1 ps (TNS 0); no path from ``out_ready`` was left within 10 ps of
 failing, and hold was unchanged.
 
-Not used: an ECO on the routed database. Removing the three buffers from
-``5_2_route.odb`` or ``6_final.odb`` and running ``detailed_route`` after an
-incremental global route re-walks the whole partition (10% of the first
-iteration in 2.5 minutes, as in the full route), found 641 violations in
-existing routing on reading it back, and stopped at DRT-1231 on a flip-flop
-pin that no change touched (``u_beat_fifo/g_store[0].g_entry[10].stored[2]``).
-With the guides of every unchanged net cleared, the same happened. A new
-detailed route from the changed global route costs about as much and is
-what ``make`` builds, so the partition was routed again.
+Not used: an ECO on the routed database. Three trials removed the three
+buffers from a routed database (``6_final.odb`` twice, once with the guides
+of every unchanged net cleared, and ``5_2_route.odb``) and ran
+``detailed_route`` after an incremental global route. Each re-walked the
+whole partition (10% of the first iteration in 2 to 2.7 minutes, as in the
+full route), counted 641 to 649 violations in the existing routing by 30%
+of that iteration, and reported DRT-1231 on a flip-flop pin that no change
+touched (``u_beat_fifo/g_store[0].g_entry[10].stored[2]``). One trial
+stopped on that error; the other two were stopped by hand. A new detailed
+route from the changed global route costs about as much and is what
+``make`` builds, so the partition was routed again.
 
 2. Partition build (port-route-21)
 ==================================
@@ -134,7 +136,8 @@ of 8654826 (written for make-signoff-04) covered both misses.
 Other figures: hold +5.4 ps (FF), +12.4 ps (TT), +14.1 ps (SS); port skew
 24.2 ps (at most 45.5 ps); utilization 55.05%; power 23.79 mW; IR drop
 0.314% (2.20 mV); bench first-beat latency 18 cycles and 366.7 Mpps;
-coverage 100% of lines and of branches; mutants all caught; DRC (38 of 190
+coverage 100% of lines and of branches (99.3% of each by the partition's own
+bench alone); mutants all caught; DRC (38 of 190
 windows), LVS, routing, electrical, equivalence, crossings and gate level
 pass. Both misses stay pending rows, with this run's figures.
 
@@ -230,4 +233,51 @@ The other own checks pass: ``check-targets`` (18 of 18: utilization
 1.25 times the workload's power, at most 3%), ``scan-shift`` (64 chains
 traced and shifted in 1,174 cycles: 60 of 905 flip-flops and the mixed
 chains of 917, 918, 917 and 917) and ``xsim`` (every control output known
-after reset).
+after reset). ``handoff`` (801 s) wrote and checked both levels' views
+with their manifests.
+
+=====================  ==========
+Step                   Time
+=====================  ==========
+port-final             6,755 s (from the global route)
+signoff secy_port      2,193 s
+top-final              3,939 s (beside the partition's sign-off)
+signoff secy_top       1,142 s
+check-targets          2 s, passed
+flat-sta               306 s (``-j4``), failed (above)
+check-ir               0 s, passed
+scan-shift             111 s, passed
+xsim                   71 s, passed
+handoff                801 s, passed
+=====================  ==========
+
+The steps ran from one script in the clone, the own checks side by side
+after the top's sign-off, not as one ``make signoff``: 03:25 to 06:56 UTC,
+3 h 31 min from the partition's global route. ``runs/signoff.csv`` holds
+the figures that the two recorded sign-off runs wrote (``--record``).
+
+7. Sign-off again with the head's pending rows
+==============================================
+
+The top's database was signed off again from the clone moved to commit
+7501ccb (the pending rows of section 5; no file that the flow or the
+checks read changed), with an output folder of its own beside the locked
+limits: ``make signoff-top SIGNOFF_CORES=6 SIGNOFF_OUT=build/signoff-head``,
+without ``--record``. TOP_HEAD_RESULT
+
+8. Outcome and next steps
+=========================
+
+The buffer pairs that the repair after global routing left on
+``out_ready``'s tree are gone, by a rule in the flow rather than by names,
+and the partition's setup miss fell from -20.9 ps (83 endpoints) to
+-6.8 ps (3 endpoints). That is 1.5 ps short of the -5.3 ps asked for. Flat
+timing reads -28.9 ps, better than make-signoff-04's -33.4 ps but short of
+the -21.5 ps of make-signoff-03, with a larger sum of misses. The top's
+slew miss is gone, and a new 2.0 ps setup miss at ``p3_out_ready`` comes
+through the partition's view.
+
+Next: widen the rule to every single-load buffer on the tree that stands
+beside its load (section 2: -0.3 to +8.8 ps at global route on this run's
+database), lay out both levels again, and trace the flat sum of misses on
+``pK_out_ready`` into the outer partitions' lanes.

@@ -12,7 +12,7 @@ interrupt, the IEEE 1149.1 TAP and the MBIST controller.
 
 *secy_port routed and filled (run port-route-21): the two SC-table SRAMs at
 the north edge, packet input on the west edge, cipher output on the east
-edge. The top's picture is `runs/secy_top_final.png` (run top-route-10).*
+edge. The top's picture is `runs/secy_top_final.png` (run top-route-11).*
 
 ## Status
 
@@ -37,11 +37,21 @@ made.
     make-signoff-03. Clock-pin slew 70.8 ps at TT at one flip-flop 32 um
     from its leaf buffer (at most 60 ps). Hold +5.4 ps (FF), port skew
     24.2 ps, IR drop 0.314%.
-  - `secy_top`: being built again on the new partition's views (run
-    top-route-11). Until that lands, the top's figures are those of
-    make-signoff-04 (top-route-10 on the partition of port-route-20):
-    SIGNOFF OPEN at 5b53f67 (27 passed; open: electrical, levels), slew
-    177.2 ps at `u_port3/scan_in[15]`; flat timing -33.4 ps at SS.
+  - `secy_top`, built again on the new partition's views (run
+    top-route-11): SIGNOFF FAIL in the recorded run, 26 checks passed,
+    only because of the pending rows of 8654826. The slew miss at
+    `u_port3/scan_in[15]` (177.2 ps before) is gone, so its row had nothing
+    under it, and setup misses by 2.0 ps at SS from `p3_out_ready` into
+    `u_port3/out_ready` (2 endpoints), read through the partition's view,
+    which no row listed. With the rows of 7501ccb the same database reads
+    TOP_HEAD_VERDICT. Hold +8.7 ps (FF), IR drop 1.787%, power 170.2 mW.
+  - Own checks: flat timing fails on setup, -28.9 ps at SS (TNS
+    -20.57 ns), worst at the partition's own miss, most of the sum from
+    `pK_out_ready` into the output and carry lanes of `u_port0` and
+    `u_port3`; flat hold (+6.8 ps at FF), boundary arrival (at most
+    43.4 ps) and boundary skew now pass. `check-targets`, `check-ir`
+    (2.561% / 2.626% over both levels), `scan-shift` (64 chains) and `xsim`
+    pass; HANDOFF_RESULT.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -59,7 +69,7 @@ made.
 | top clocks | clock-pin slew 60 ps at TT | 40.8 ps | same | abd3449 |
 | top electrical, routing, DRC, LVS | no violation | met | same | abd3449 |
 | flat timing | no violation, no driver without parasitics | setup -12.4 ps at SS, hold -3.8 ps at FF; boundary arrival 60.6 ps (at most 45.5); every driver annotated | `make flat-sta` on both runs | abd3449 |
-| flat timing, head of main | same | setup -33.4 ps at SS; hold +9.8 ps (SS), +1.2 ps (FF); boundary arrival 48.9 ps; every driver annotated | make-signoff-04, `make flat-sta` | acab8af |
+| flat timing, head of main | same | setup -28.9 ps at SS (TNS -20.57 ns); hold +22.8 ps (SS), +6.8 ps (FF); boundary arrival 43.4 ps; every driver annotated | make-signoff-05, `make flat-sta` | 8654826 |
 | detailed routing time | about an hour | partition 1 h 19 min on 12 threads, top 31 min on 10 | port-route-18, top-route-08 | 49b22eb, 4d778b2 |
 | `make signoff` time | within 6 hours | 4 h 30 min, one command from a clean clone (partition 2 h 6 min, then its sign-off beside the top's 1 h 24 min, the top's sign-off 26 min, own checks 34 min) | make-signoff-03 | 62f99c4 |
 | SLVT share | at most 32% | 15.22% partition, 17.09% top | `make check-targets` | abd3449 |
@@ -75,11 +85,13 @@ records:
   `out_ready` tree read -0.3 to +8.8 ps at global route on run
   port-route-21's database; that wider rule is the next attempt and has
   not been laid out.
-- Partition clock-pin slew at one flip-flop (70.8 ps at TT) and the top's
-  slew at `u_port3/scan_in[15]` (177.2 ps): both want a routing change in
-  the route ECO (a nearer leaf, a repeater halfway), which the stage does
-  not make yet, since it only swaps threshold flavours.
-- Flat timing (`runs/make-signoff-03.rst`, sections 1 and 7).
+- Partition clock-pin slew at one flip-flop (70.8 ps at TT): it wants a
+  routing change in the route ECO (a nearer leaf), which the stage does
+  not make, since it only swaps threshold flavours.
+- Top setup at `p3_out_ready` (-2.0 ps), the partition's `out_ready` paths
+  read through its view.
+- Flat timing: setup -28.9 ps (make-signoff-05; -21.5 ps in
+  make-signoff-03).
 - One `make signoff` that passes from a clean clone at one commit, and
   release 1.0.
 
@@ -108,9 +120,10 @@ chains need (from the top's synthesized flip-flop count), and no chain
 ending on a synchronizer's first stage. The top's own 64 chains and their
 lockup latches are traced only in `make signoff` (`make scan-chains`),
 since CI does not place the top. From a clean clone with an empty HOME,
-`.ci/run` passed at commit 5b53f67 in 14.3 minutes on this machine, beside
-the own checks of a `make signoff`; the commits after it change only the
-README, the run records and pictures, and the pending rows.
+`.ci/run` passed at commit 8654826 in 39.6 minutes on this machine, at low
+priority beside the partition's detailed route on the other 12 cores; the
+commits after it change only the README, the specification's text, the run
+records and pictures, and the pending rows.
 
 ## Make targets
 
