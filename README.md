@@ -44,14 +44,14 @@ made.
     under it, and setup misses by 2.0 ps at SS from `p3_out_ready` into
     `u_port3/out_ready` (2 endpoints), read through the partition's view,
     which no row listed. With the rows of 7501ccb the same database reads
-    TOP_HEAD_VERDICT. Hold +8.7 ps (FF), IR drop 1.787%, power 170.2 mW.
+    **SIGNOFF OPEN** (28 passed; open: slack, levels). Hold +8.7 ps (FF), IR drop 1.787%, power 170.2 mW.
   - Own checks: flat timing fails on setup, -28.9 ps at SS (TNS
     -20.57 ns), worst at the partition's own miss, most of the sum from
     `pK_out_ready` into the output and carry lanes of `u_port0` and
     `u_port3`; flat hold (+6.8 ps at FF), boundary arrival (at most
     43.4 ps) and boundary skew now pass. `check-targets`, `check-ir`
     (2.561% / 2.626% over both levels), `scan-shift` (64 chains) and `xsim`
-    pass; HANDOFF_RESULT.
+    pass, and `handoff` writes and checks both levels' views.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
