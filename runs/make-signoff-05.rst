@@ -265,8 +265,8 @@ checks read changed), with an output folder of its own beside the locked
 limits: ``make signoff-top SIGNOFF_CORES=6 SIGNOFF_OUT=build/signoff-head``,
 without ``--record`` (1,787 s): **SIGNOFF OPEN, 28 checks passed, open:
 slack, levels**. ``electrical`` passes without the removed row, ``slack``
-is open on the new row for ``p3_out_ready`` (-2.0 ps, every figure equal
-to the first run's), ``record`` passes against the figures that the first
+is open on the new row for ``p3_out_ready`` (-2.0 ps, as in the first
+run), ``record`` passes against the figures that the first
 run wrote, and ``levels`` is open because the partition's report is. The
 partition's recorded run already read SIGNOFF OPEN under the rows of
 8654826, so it was not run again; its rows were rewritten with its new
