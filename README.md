@@ -29,7 +29,9 @@ made.
   after global routing left on the tree into the beat FIFO, each driving
   only another buffer. The flow now removes such buffers after global
   routing (`flow/common/tree_collapse.tcl`, 8654826). The partition was
-  routed again from its global route at 8654826 (run port-route-21).
+  routed again from its global route at 8654826 (run port-route-21) and
+  the top built again on its views (top-route-11), each stage and check
+  by its own make target rather than one `make signoff`.
   - `secy_port`: **SIGNOFF OPEN**, 26 checks passed; open: slack and
     clocks. Setup reads -6.8 ps at SS (3 endpoints, 11.0 ps in all),
     now into the SecTAG builder's output empty flags; the beat FIFO's
@@ -44,9 +46,11 @@ made.
     under it, and setup misses by 2.0 ps at SS from `p3_out_ready` into
     `u_port3/out_ready` (2 endpoints), read through the partition's view,
     which no row listed. With the rows of 7501ccb the same database reads
-    **SIGNOFF OPEN** (28 passed; open: slack, levels). Hold +8.7 ps (FF), IR drop 1.787%, power 170.2 mW.
+    **SIGNOFF OPEN** (28 passed; open: slack, levels). Hold +8.7 ps (FF),
+    IR drop 1.787%, power 170.2 mW.
   - Own checks: flat timing fails on setup, -28.9 ps at SS (TNS
-    -20.57 ns), worst at the partition's own miss, most of the sum from
+    -20.57 ns; -33.4 ps before, and short of the -21.5 ps of
+    make-signoff-03), worst at the partition's own miss, most of the sum from
     `pK_out_ready` into the output and carry lanes of `u_port0` and
     `u_port3`; flat hold (+6.8 ps at FF), boundary arrival (at most
     43.4 ps) and boundary skew now pass. `check-targets`, `check-ir`
