@@ -124,10 +124,10 @@ chains need (from the top's synthesized flip-flop count), and no chain
 ending on a synchronizer's first stage. The top's own 64 chains and their
 lockup latches are traced only in `make signoff` (`make scan-chains`),
 since CI does not place the top. From a clean clone with an empty HOME,
-`.ci/run` passed at commit 8654826 in 39.6 minutes on this machine, at low
-priority beside the partition's detailed route on the other 12 cores; the
-commits after it change only the README, the specification's text, the run
-records and pictures, and the pending rows.
+`.ci/run` passed at commit 6fd3612 in 11.2 minutes on this machine (and at
+8654826, the commit the layout was built from, in 39.6 minutes at low
+priority beside the partition's detailed route); the commits after 6fd3612
+change only the README and the status history.
 
 ## Make targets
 
